@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
 set start [clock seconds]
-load_corners $stage_dir/9_shift.odb {slow fast}
+load_corners $stage_dir/9_capture.odb {slow fast}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

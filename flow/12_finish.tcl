@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set start [clock seconds]
-load_stage $stage_dir/11_droute.odb
+load_stage $stage_dir/11_eco.odb
 
 # Plain fill cells only: decap placed after routing can break Metal1 spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

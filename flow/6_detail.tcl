@@ -23,7 +23,7 @@ report_worst_slack -max
 report_tns
 stage_done "repair_timing" $start
 
-# Spare groups: two NAND2, two NOR2, two inverters, a MUX2 and a flop with tied inputs
+# Spare groups: two NAND2, two NOR2, two inverters, a MUX2 and a flop, inputs and clock tied
 set spare_cells {
   nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1
   nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
@@ -48,7 +48,7 @@ proc add_spare_group {index x y} {
     set inst [odb::dbInst_create $block [$db findMaster $master] spare_${index}_$name]
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       if {[lsearch $tie_high_pins [$mterm getName]] >= 0} {

@@ -5,7 +5,7 @@ source $project_dir/flow/corners.tcl
 set corner $::env(CLOCK_CORNER)
 set stage $::env(CLOCK_STAGE)
 load_corners $stage_dir/$stage.odb $corner
-if {[string match *droute* $stage] || $stage eq "final"} {
+if {[string match *droute* $stage] || $stage in {11_eco final}} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $report_dir/${stage}_$corner.spef

@@ -69,8 +69,8 @@ check-floorplan: $(FLOW_STAGES)/6_detail.odb
 
 # Clock tree, repair, routing and finishing, each on the previous stage's database.
 # The do- targets run one stage without checking the stages before it.
-.PHONY: cts repair route-global route-detail finish
-.PHONY: do-cts do-repair do-route-global do-route-detail do-finish clock-reports check-density
+.PHONY: cts repair route-global route-detail eco finish
+.PHONY: do-cts do-repair do-route-global do-route-detail do-eco do-finish clock-reports check-density
 
 define clock_reports
 	CLOCK_CORNER=slow CLOCK_STAGE=$(1) $(FLOW_OPENROAD) flow/clock_report.tcl > $(FLOW_LOGS)/$(FLOW_VARIANT)_$(1)_clock_slow.log 2>&1
@@ -79,30 +79,44 @@ define clock_reports
 	@grep -h '^clock ' $(FLOW_LOGS)/$(FLOW_VARIANT)_$(1)_clock_{slow,fast,typ}.log
 endef
 
-$(FLOW_STAGES)/8_cts.odb: $(FLOW_STAGES)/6_detail.odb flow/8_cts.tcl flow/clock_report.tcl flow/corners.tcl
+$(FLOW_STAGES)/8_cts.odb: $(FLOW_STAGES)/6_detail.odb flow/8_cts.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/corners.tcl
 	$(call flow_stage,8_cts)
 	$(call clock_reports,8_cts)
 
-$(FLOW_STAGES)/9_shift.odb: $(FLOW_STAGES)/8_cts.odb flow/9_outputs.tcl flow/9_func.tcl flow/9_shift.tcl flow/corners.tcl
+# Hold repair in one test mode, shift or capture
+define test_stage
+	REPAIR_MODE=$(1) $(FLOW_OPENROAD) flow/9_test.tcl > $(FLOW_LOGS)/$(FLOW_VARIANT)_9_$(1).log 2>&1 || \
+	  (tail -20 $(FLOW_LOGS)/$(FLOW_VARIANT)_9_$(1).log; exit 1)
+	@tail -3 $(FLOW_LOGS)/$(FLOW_VARIANT)_9_$(1).log
+endef
+
+$(FLOW_STAGES)/9_capture.odb: $(FLOW_STAGES)/8_cts.odb flow/9_outputs.tcl flow/9_func.tcl flow/9_test.tcl \
+  flow/clock_tree.tcl flow/corners.tcl
 	$(call flow_stage,9_outputs)
 	$(call flow_stage,9_func)
-	$(call flow_stage,9_shift)
-	$(call clock_reports,9_shift)
+	$(call test_stage,shift)
+	$(call test_stage,capture)
+	$(call clock_reports,9_capture)
 
-$(FLOW_STAGES)/10_groute.odb: $(FLOW_STAGES)/9_shift.odb flow/10_groute.tcl
+$(FLOW_STAGES)/10_groute.odb: $(FLOW_STAGES)/9_capture.odb flow/10_groute.tcl
 	$(call flow_stage,10_groute)
 
 $(FLOW_STAGES)/11_droute.odb: $(FLOW_STAGES)/10_groute.odb flow/11_droute.tcl
 	$(call flow_stage,11_droute)
 	$(call clock_reports,11_droute)
 
-$(FLOW_STAGES)/final.gds: $(FLOW_STAGES)/11_droute.odb flow/12_finish.tcl flow/stream_gds.py flow/fill_gds.py flow/routed_image.py
+$(FLOW_STAGES)/11_eco.odb: $(FLOW_STAGES)/11_droute.odb flow/11_eco.tcl flow/corners.tcl
+	$(call flow_stage,11_eco)
+	$(call clock_reports,11_eco)
+
+$(FLOW_STAGES)/final.gds: $(FLOW_STAGES)/11_eco.odb flow/12_finish.tcl flow/stream_gds.py flow/fill_gds.py flow/routed_image.py
 	$(call flow_stage,12_finish)
 
 cts: $(FLOW_STAGES)/8_cts.odb
-repair: $(FLOW_STAGES)/9_shift.odb
+repair: $(FLOW_STAGES)/9_capture.odb
 route-global: $(FLOW_STAGES)/10_groute.odb
 route-detail: $(FLOW_STAGES)/11_droute.odb
+eco: $(FLOW_STAGES)/11_eco.odb
 finish: $(FLOW_STAGES)/final.gds
 
 do-cts:
@@ -112,8 +126,9 @@ do-cts:
 do-repair:
 	$(call flow_stage,9_outputs)
 	$(call flow_stage,9_func)
-	$(call flow_stage,9_shift)
-	$(call clock_reports,9_shift)
+	$(call test_stage,shift)
+	$(call test_stage,capture)
+	$(call clock_reports,9_capture)
 
 do-route-global:
 	$(call flow_stage,10_groute)
@@ -122,8 +137,25 @@ do-route-detail:
 	$(call flow_stage,11_droute)
 	$(call clock_reports,11_droute)
 
+do-eco:
+	$(call flow_stage,11_eco)
+	$(call clock_reports,11_eco)
+
 do-finish:
 	$(call flow_stage,12_finish)
+
+# Hand-off views of the final layout: netlists, LEF, pinout and spare
+# cells, the SDC of each mode, and SPEF and Liberty at each corner
+.PHONY: views
+views: $(FLOW_STAGES)/final.gds
+	$(call flow_stage,13_views)
+	for mode in func shift capture; do \
+	  VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/13_views.tcl > $(FLOW_LOGS)/$(FLOW_VARIANT)_13_views_$$mode.log 2>&1 || exit 1; \
+	done
+	for corner in slow typ fast; do \
+	  VIEW_CORNER=$$corner $(FLOW_OPENROAD) flow/13_views.tcl > $(FLOW_LOGS)/$(FLOW_VARIANT)_13_views_$$corner.log 2>&1 || exit 1; \
+	done
+	@ls $(FLOW_STAGES)/views
 
 clock-reports:
 	$(call clock_reports,$(CLOCK_STAGE))

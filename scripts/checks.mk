@@ -4,8 +4,8 @@ PYTHON ?= python3
 CHECKS_BUILD := build/checks
 
 # Netlist from the latest database of the flow variant, or NETLIST=<file>
-CHECKS_DB ?= $(firstword $(wildcard $(FLOW_STAGES)/final.odb $(FLOW_STAGES)/11_droute.odb \
-  $(FLOW_STAGES)/10_groute.odb $(FLOW_STAGES)/9_shift.odb $(FLOW_STAGES)/8_cts.odb) $(FLOW_STAGES)/6_detail.odb)
+CHECKS_DB ?= $(firstword $(wildcard $(FLOW_STAGES)/final.odb $(FLOW_STAGES)/11_eco.odb $(FLOW_STAGES)/11_droute.odb \
+  $(FLOW_STAGES)/10_groute.odb $(FLOW_STAGES)/9_capture.odb $(FLOW_STAGES)/8_cts.odb) $(FLOW_STAGES)/6_detail.odb)
 NETLIST ?= $(CHECKS_BUILD)/$(FLOW_VARIANT)_$(basename $(notdir $(CHECKS_DB))).v
 SCAN_CHAINS ?= $(FLOW_STAGES)/reports/scan_chains.txt
 

@@ -1,0 +1,120 @@
+# Timing and electrical ECO on the routed database
+
+source [file join [file dirname [info script]] load.tcl]
+source $project_dir/flow/corners.tcl
+set start [clock seconds]
+load_corners $stage_dir/11_droute.odb {slow fast}
+set block [ord::get_db_block]
+protect_port_nets
+
+# Host outputs stay with the output step, as in the functional repair
+set_false_path -to [get_ports {out_data* out_valid out_frame}]
+
+# Extract the routed wires, with one model for both corners
+proc read_routed_parasitics {spef_file} {
+  global platform_dir
+  if {![info exists ::process_corner]} {
+    define_process_corner -ext_model_index 0 X
+    set ::process_corner X
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  read_spef -corner slow $spef_file
+  read_spef -corner fast $spef_file
+}
+read_routed_parasitics $report_dir/eco_before.spef
+stage_done "extraction" $start
+
+puts "Before the ECO"
+report_corner_slacks
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Note each cell's master and place, to find what the repairs touch
+set before [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+}
+
+# Repair slew and load, then setup by sizing, then hold at the fast corner.
+# The margins stand for the corner scaling of the wire parasitics, which
+# this single extraction lacks: on the routed chip of run int2 sign-off read
+# 12% more wire capacitance at the slow corner, 0.25 ns less setup slack and
+# 14 fF more load on an SRAM output than this extraction did.
+global_route -start_incremental
+repair_design -slew_margin 15 -cap_margin 25
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.08
+stage_done "repair" $start
+
+# Legalize the new and resized cells around the others, which stay put
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net on a new, resized or moved cell
+set changed 0
+set nets [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+global_route -end_incremental
+stage_done "global route" $start
+
+# Route the touched nets, then repair antennas as the detailed route stage does
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 2} {incr round} {
+  set violations [check_antennas]
+  puts "ECO antenna round $round: $violations nets break the antenna rules"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route {*}$route_args
+}
+stage_done "detailed route" $start
+
+puts "After the ECO"
+read_routed_parasitics $report_dir/eco_after.spef
+report_corner_slacks
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $stage_dir/11_eco.odb
+stage_done "ECO" $start
