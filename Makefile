@@ -10,7 +10,7 @@ include flow/flow.mk
 # Own netlist simulations: scan shift, BIST, four-state reset
 include scripts/checks.mk
 
-.PHONY: all cases cases-check model-test bench mutants early check-placed ci signoff clean
+.PHONY: all cases cases-check model-test bench function early check-placed ci signoff clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -30,16 +30,17 @@ cases-check: cases
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
 
-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants
+# The same with coverage and mutants, as CI runs it from RTL freeze on
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Constraints and taps of the placed design, every mode and corner
 early: $(FLOW_STAGES)/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_STAGES)/5_place.odb --out build/signoff/early
 
-# Continuous integration: model, bench with mutants, flow through global
-# placement, the early sign-off check and the floorplan check
-ci: model-test cases-check mutants gplace early check-placed
+# Continuous integration: model, bench with coverage and mutants, flow
+# through global placement, the early sign-off check and the floorplan check
+ci: model-test cases-check function gplace early check-placed
 
 # The floorplan and scan check on the globally placed database
 check-placed: $(FLOW_STAGES)/5_place.odb

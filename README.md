@@ -78,7 +78,7 @@ unknown after reset.
     bash .ci/run
 
 It runs the model's self-checks, checks the committed test cases against
-their generator, runs lock, design, bench and mutants under `signoff`, builds
+their generator, runs lock, design, bench, coverage and mutants under `signoff`, builds
 the chip through global placement, and runs `signoff run --early` and the
 floorplan and scan check on the placed database (about 15 minutes).
 
