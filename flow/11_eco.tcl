@@ -10,19 +10,17 @@ protect_port_nets
 # Host outputs stay with the output step, as in the functional repair
 set_false_path -to [get_ports {out_data* out_valid out_frame}]
 
-# Extract the routed wires, with one model for both corners
-proc read_routed_parasitics {spef_file} {
-  global platform_dir
-  if {![info exists ::process_corner]} {
-    define_process_corner -ext_model_index 0 X
-    set ::process_corner X
-  }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef_file
+# Extract the routed wires in a session of their own, with one model for
+# both corners
+proc read_routed_parasitics {odb_file spef_file} {
+  global project_dir
+  set ::env(EXTRACT_DB) $odb_file
+  set ::env(EXTRACT_SPEF) $spef_file
+  exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
   read_spef -corner slow $spef_file
   read_spef -corner fast $spef_file
 }
-read_routed_parasitics $report_dir/eco_before.spef
+read_routed_parasitics $stage_dir/11_droute.odb $report_dir/eco_before.spef
 stage_done "extraction" $start
 
 puts "Before the ECO"
@@ -108,13 +106,13 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 stage_done "detailed route" $start
 
+write_db $stage_dir/11_eco.odb
+
 puts "After the ECO"
-read_routed_parasitics $report_dir/eco_after.spef
+read_routed_parasitics $stage_dir/11_eco.odb $report_dir/eco_after.spef
 report_corner_slacks
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-
-write_db $stage_dir/11_eco.odb
 stage_done "ECO" $start
