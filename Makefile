@@ -10,6 +10,9 @@ include flow/flow.mk
 # Own netlist simulations: scan shift, BIST, four-state reset
 include scripts/checks.mk
 
+# Own checks on the final layout: clock insertion, decap and spares, TM2.bR
+include scripts/final_checks.mk
+
 .PHONY: all cases cases-check model-test bench function early check-placed ci signoff clean
 
 .DEFAULT_GOAL := all
@@ -47,14 +50,16 @@ check-placed: $(FLOW_STAGES)/5_place.odb
 	CHECK_DB=$(FLOW_STAGES)/5_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 
-# Full sign-off: the chip from a clean checkout to GDS, the sign-off
-# command at every mode and corner, then the project's own checks
-signoff: finish
+# Full sign-off: the chip from a clean checkout to GDS and the hand-off
+# views, the sign-off command at every mode and corner, then the project's
+# own checks, each run whatever the others give
+signoff: finish views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/das_demod || status=1; \
 	$(MAKE) netlist-sims FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	CHECK_DB=$(FLOW_STAGES)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) final-checks FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_SPEF_DIR=build/signoff/das_demod/parasitics || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff
+	rm -rf build/flow build/signoff build/checks build/final_checks

@@ -107,3 +107,51 @@ none can be told from the design at the pins in specified operation:
      - Bits 7:0 of the low partial product pass the adder without carry and are dropped by the shift by 11.
    * - ``pulse_copy_prev`` stuck at 0 in an NCO
      - It only adds NCO loads while the channelizer is idle, and the phase is loaded again at the next accepted pulse.
+
+Own layout checks
+-----------------
+
+Three checks of the project's own measure the targets of the chip
+specification that the sign-off command does not. Each runs on the final
+database or GDS of a flow variant, reports its figures as it goes and ends
+with the line ``NAME PASS`` or ``NAME FAIL: reason``, with a non-zero exit
+status on failure. ``make final-checks`` runs all three, and
+``make check-clock``, ``make check-layout`` and ``make check-tm2`` run one
+each. The output is written to ``build/final_checks/VARIANT/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (last line)
+     - what it measures
+     - limit
+     - bad input it was shown failing on
+   * - ``check-clock`` (``CLOCK INSERTION``)
+     - latest arrival of the rising clock edge from the clock's pad to every flip-flop and SRAM clock pin, for ``adc_clk`` and ``spi_sck`` in func, ``scan_clk`` in shift and capture, at the slow, typical and fast corners
+     - at most 3.5 ns
+     - four ``sg13g2_dlygate4sd3_1`` inserted between the ``adc_clk`` trunk and the core clock mux (5.54 ns at slow, 3.54 ns at typical)
+   * - ``check-layout`` (``DECAP AND SPARE``)
+     - decap cell area over the standard-cell area without fill and decap
+     - at least 5%
+     - every fourth decap cell removed (4.09%)
+   * - ``check-layout`` (``DECAP AND SPARE``)
+     - distance from the centre of every other standard cell to the centre of the nearest complete spare group
+     - at most 150 um
+     - the spare group nearest the core centre removed (424 cells beyond, up to 197 um)
+   * - ``check-tm2`` (``TM2 SPACING``)
+     - space between TopMetal2 lines (GDS 134/0, straps and ring included) where one line is wider than 5 um and their facing edges run side by side for more than 50 um, the kit's recommended rule TM2.bR
+     - at least 5 um
+     - two TopMetal2 lines, 6 um wide, 100 um long and 3 um apart, added between the core straps
+
+The clock check times each mode and corner in a session of its own, with the
+constraints of the mode and their 5% late derate. A source latency in the
+constraints is not counted. The falling edge and the worst slew in the clock
+tree are printed for information only, since no sink acts on the falling
+edge and the constraints set no clock transition limit. Give
+``CLOCK_SPEF_DIR`` the parasitics folder of a sign-off run (``slow_*.spef``,
+``typ_*.spef`` and ``fast_*.spef``) to time on its parasitics. Without it the
+check extracts the database once with the flow's extraction rules, whose
+figures differ from those on the sign-off parasitics by less than 0.1 ns.
+
+``make final-check-faults`` builds each bad input of the table from the final
+database or GDS and passes only if every check ends with its FAIL line.

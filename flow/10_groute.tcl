@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
+source $project_dir/flow/spares.tcl
 set start [clock seconds]
 load_corners $stage_dir/9_capture.odb {slow fast}
 set block [ord::get_db_block]
@@ -62,6 +63,9 @@ foreach inst [$block getInsts] {
 puts "SRAM antenna diodes: $diodes"
 detailed_placement
 stage_done "SRAM diodes" $start
+
+# Cover the buffers of the post-tree repair with spare groups too
+top_up_spares $spare_reach
 
 # Fill 5.5% of the standard-cell area with decap, spread evenly over the
 # gaps of every row. Placed ahead of detailed routing, the router sees

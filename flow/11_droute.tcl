@@ -12,20 +12,7 @@ if {![grt::have_routes]} {
 # TopMetal1 and TopMetal2; Metal1 serves the pins
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set route_args [list -output_drc $report_dir/droute_drc.rpt -output_maze $report_dir/droute_maze.log -verbose 1]
-detailed_route {*}$route_args
-stage_done "detailed route" $start
-
-# Repair what the router's antenna check still finds, and route again
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas]
-  puts "Antenna round $round: $violations nets break the antenna rules"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
-  stage_done "antenna round $round" $start
-}
+route_with_antenna_rounds $route_args 3
 check_antennas -report_file $report_dir/droute_antennas.rpt
 
 # Count the router's markers

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
+source $project_dir/flow/spares.tcl
 set start [clock seconds]
 load_corners $stage_dir/11_droute.odb {slow fast}
 set block [ord::get_db_block]
@@ -45,7 +46,8 @@ repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.08
 stage_done "repair" $start
 
-# Legalize the new and resized cells around the others, which stay put
+# Legalize the new and resized cells around the others, which stay put,
+# and cover the new cells with spare groups
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -58,6 +60,7 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+top_up_spares $spare_reach
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -94,16 +97,7 @@ stage_done "global route" $start
 # Route the touched nets, then repair antennas as the detailed route stage does
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 2} {incr round} {
-  set violations [check_antennas]
-  puts "ECO antenna round $round: $violations nets break the antenna rules"
-  if {$violations == 0} {
-    break
-  }
-  repair_antennas sg13g2_antennanp -iterations 1
-  detailed_route {*}$route_args
-}
+route_with_antenna_rounds $route_args 2
 stage_done "detailed route" $start
 
 write_db $stage_dir/11_eco.odb

@@ -43,7 +43,7 @@ $(FLOW_STAGES)/4_pdn.odb: $(FLOW_STAGES)/3_scan.odb flow/4_pdn.tcl
 $(FLOW_STAGES)/5_place.odb: $(FLOW_STAGES)/4_pdn.odb flow/5_place.tcl flow/scan_stitch.tcl
 	$(call flow_stage,5_place)
 
-$(FLOW_STAGES)/6_detail.odb: $(FLOW_STAGES)/5_place.odb flow/6_detail.tcl
+$(FLOW_STAGES)/6_detail.odb: $(FLOW_STAGES)/5_place.odb flow/6_detail.tcl flow/spares.tcl
 	$(call flow_stage,6_detail)
 
 $(FLOW_STAGES)/7_route.odb: $(FLOW_STAGES)/6_detail.odb flow/7_route.tcl
@@ -98,14 +98,14 @@ $(FLOW_STAGES)/9_capture.odb: $(FLOW_STAGES)/8_cts.odb flow/9_outputs.tcl flow/9
 	$(call test_stage,capture)
 	$(call clock_reports,9_capture)
 
-$(FLOW_STAGES)/10_groute.odb: $(FLOW_STAGES)/9_capture.odb flow/10_groute.tcl
+$(FLOW_STAGES)/10_groute.odb: $(FLOW_STAGES)/9_capture.odb flow/10_groute.tcl flow/spares.tcl
 	$(call flow_stage,10_groute)
 
 $(FLOW_STAGES)/11_droute.odb: $(FLOW_STAGES)/10_groute.odb flow/11_droute.tcl
 	$(call flow_stage,11_droute)
 	$(call clock_reports,11_droute)
 
-$(FLOW_STAGES)/11_eco.odb: $(FLOW_STAGES)/11_droute.odb flow/11_eco.tcl flow/corners.tcl
+$(FLOW_STAGES)/11_eco.odb: $(FLOW_STAGES)/11_droute.odb flow/11_eco.tcl flow/extract.tcl flow/spares.tcl flow/corners.tcl
 	$(call flow_stage,11_eco)
 	$(call clock_reports,11_eco)
 

@@ -25,6 +25,20 @@ proc protect_port_nets {} {
   }
 }
 
+# Route, then repair what the router's antenna check still finds and route again
+proc route_with_antenna_rounds {route_args rounds} {
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [check_antennas]
+    puts "Antenna round $round: $violations nets break the antenna rules"
+    if {$violations == 0} {
+      return
+    }
+    repair_antennas sg13g2_antennanp -iterations 1
+    detailed_route {*}$route_args
+  }
+}
+
 # Report a stage's elapsed time
 proc stage_done {name start} {
   puts [format "%s: %.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
