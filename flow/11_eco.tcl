@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
 source $project_dir/flow/spares.tcl
+source $project_dir/flow/clock_tree.tcl
 set start [clock seconds]
 load_corners $stage_dir/11_droute.odb {slow fast}
 set block [ord::get_db_block]
@@ -45,6 +46,29 @@ repair_design -slew_margin 15 -cap_margin 25
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.08
 stage_done "repair" $start
+
+# Delay spi_sck at its clock mux input while the SPI input misses setup. The
+# hold delay that the test modes put on spi_mosi, whose tester input may
+# change at the scan_clk edge, comes out of the 4 ns functional budget of the
+# same path. A later functional capture edge gives it back, lent by spi_miso,
+# which has about 12 ns of setup slack. The test modes do not see this input.
+set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
+set functional_input [$spi_mux findITerm A0]
+set box [$spi_mux getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+for {set round 0} {$round < 12} {incr round} {
+  set input_slack [get_property [find_timing_paths -path_group spi_sck -scenes slow -sort_by_slack] slack]
+  set output_slack [get_property [find_timing_paths -to [get_ports spi_miso] -scenes slow] slack]
+  puts [format "SPI setup round %d: worst spi_sck slack %.3f ns, spi_miso %.3f ns" $round $input_slack $output_slack]
+  if {$input_slack >= 0.3 || $output_slack < 2.0} {
+    break
+  }
+  set cell [expr {$input_slack < -0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+  insert_buffer -buffer_cell $cell -load_pins [sta_pin $functional_input] -location $location \
+    -buffer_name clkdly_spi_func_$round -net_name clknet_spi_func_$round
+  [$functional_input getNet] setSigType CLOCK
+}
 
 # Legalize the new and resized cells around the others, which stay put,
 # and cover the new cells with spare groups

@@ -1,14 +1,19 @@
-# Activ, GatPoly and Metal1 fill
+# Activ, GatPoly and metal fill
 #
 # klayout -zz -r flow/fill_gds.py -rd in_file=sealed.gds -rd out_file=final.gds
 #
-# The kit's Activ and GatPoly filler is far too slow on this die, so the
-# Activ and GatPoly fill here goes only where no cell, macro or pad stands (their outlines, grown
-# by 1.5 um, are the keep-out) and inside the seal ring. One fill tile of
-# 10 x 5 um holds a 5 x 3.8 um Activ box and a 2.3 x 3.8 um GatPoly box
-# 1.2 um beside it, so the two fills never cross.
+# The kit's Activ and GatPoly filler is far too slow on this die, and its
+# metal filler (1 um squares 1.5 um apart on a fixed grid) leaves the routed
+# logic band under the 25% of MxFil.h on Metal2 to Metal5. This script draws
+# its own Activ and GatPoly fill outside every cell and its own Metal1 to
+# Metal5 fill in the core, and the kit's metal filler runs after it.
+import os
+import time
+
 import pya
 
+start = time.time()
+threads = int(os.environ.get("FLOW_THREADS", "4"))
 layout = pya.Layout()
 layout.read(in_file)
 top = layout.top_cell()
@@ -19,67 +24,113 @@ def um(value):
     return int(round(value / dbu))
 
 
-def merged(layer, datatype):
-    region = pya.Region()
-    for index in layout.layer_indexes():
-        info = layout.get_info(index)
-        if info.layer == layer and info.datatype == datatype:
-            region += pya.Region(top.begin_shapes_rec(index))
-    region.merge()
-    return region
+def layer_shapes(layer, datatype):
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return pya.Region()
+    return pya.Region(top.begin_shapes_rec(index))
 
 
-# Fill inside the seal ring only, 2 um clear of its drawn layers, and keep
-# out of every cell but the seal ring and the kit's metal fill
+# Find the area inside the innermost ring of the seal ring
 seal = pya.Region()
-keepout = pya.Region()
 for instance in top.each_inst():
     if instance.cell.name.startswith("sealring"):
         for index in layout.layer_indexes():
             if layout.get_info(index).datatype != 0:
                 continue
             seal += pya.Region(instance.cell.begin_shapes_rec(index)).transformed(instance.cplx_trans)
-    elif not instance.cell.name.endswith("_FILL_CELL"):
-        keepout.insert(instance.bbox())
-seal.merge()
-holes = sorted(seal.holes().each(), key=lambda polygon: polygon.area())
-if not holes:
+if seal.is_empty():
     raise RuntimeError("no seal ring in " + in_file)
-inside = pya.Region(holes[-1]).sized(-um(2.0))
-if inside.is_empty():
-    raise RuntimeError("no seal ring in " + in_file)
-keepout.merge()
-region = inside - keepout.sized(um(1.5))
-print(f"Fill region: {region.area() * dbu * dbu / 1e6:.3f} mm2")
+die = top.bbox()
+center = pya.Region(pya.Box(die.center() - pya.Vector(1, 1), die.center() + pya.Vector(1, 1)))
+inside = (pya.Region(die) - seal).interacting(center)
+print(f"Inside the seal ring: {inside.area() * dbu * dbu / 1e6:.3f} mm2")
 
-# One tile with both fills
+# Collect the outlines of the placed cells, and of the macros and pad ring
+cells = pya.Region()
+blocks = pya.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("sealring") or name.endswith("_FILL_CELL"):
+        continue
+    cells.insert(instance.bbox())
+    if name.startswith(("RM_", "sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        blocks.insert(instance.bbox())
+cells.merge()
+blocks.merge()
+
+# Place Activ and GatPoly tiles where no cell stands. Seal.b keeps drawn
+# Activ 4.9 um from the seal ring, and the fill keeps the same distance.
+# One 10 x 5 um tile holds a 5 x 3.8 um Activ box and a 2.3 x 3.8 um
+# GatPoly box 1.2 um beside it, so the two fills never cross.
+region = inside.sized(-um(4.9)) - cells.sized(um(1.5))
 tile = layout.create_cell("ActGatP_FILL_TILE")
 tile.shapes(layout.layer(pya.LayerInfo(1, 22))).insert(pya.Box(um(0.5), um(0.6), um(5.5), um(4.4)))
 tile.shapes(layout.layer(pya.LayerInfo(5, 22))).insert(pya.Box(um(6.7), um(0.6), um(9.0), um(4.4)))
-footprint = pya.Box(0, 0, um(10.0), um(5.0))
-top.fill_region(region, tile.cell_index(), footprint, pya.Point(0, 0))
+top.fill_region(region, tile.cell_index(), pya.Box(0, 0, um(10.0), um(5.0)), pya.Point(0, 0))
+print(f"Activ and GatPoly fill region: {region.area() * dbu * dbu / 1e6:.3f} mm2 ({time.time() - start:.0f} s)")
 
-# Metal1 bars between the rails wherever Metal1 leaves room. The kit's 1 um
-# squares alone left the rows that hold only fill cells at 23% Metal1 in
-# 800 um windows, under the 25% of M1Fil.h; its own fill then fills around
-# these bars.
-metal1 = merged(8, 0) + merged(8, 2)
-blocked = metal1.sized(um(0.42)) + merged(8, 23) + merged(26, 0).sized(um(1.0))
-bar = layout.create_cell("Metal1_FILL_BAR")
-bar.shapes(layout.layer(pya.LayerInfo(8, 22))).insert(pya.Box(um(0.3), um(0.2), um(4.3), um(1.0)))
-top.fill_region(inside - blocked, bar.cell_index(), pya.Box(0, 0, um(4.6), um(1.2)), pya.Point(0, 0))
+# Metal fill goes in the core only, 2 um inside the seal ring and clear of
+# the macros and the pad ring, where the kit's filler fills as before
+core = inside.sized(-um(2.0)) - blocks.sized(um(2.0))
 
-# Report the global densities against the die
-die = top.bbox()
-die_area = float(die.width()) * die.height()
-for name, layers in [("Activ", [(1, 0), (1, 22)]), ("GatPoly", [(5, 0), (5, 22)]), ("Metal1", [(8, 0), (8, 22)])]:
-    total = pya.Region()
-    for layer, datatype in layers:
-        total += merged(layer, datatype)
-    total.merge()
-    print(f"{name} density: {100.0 * total.area() / die_area:.1f}%")
+# Fill shapes, wide first. The large squares keep 1.5 um apart, so that
+# open areas stay near 50% like the kit's fill, and the bars after them
+# keep the 0.42 um of MxFil.b and fill the routing channels. Every shape is
+# at least 1 um wide (MxFil.a1) and at most 5 um (MxFil.a2).
+patterns = [(3.5, 3.5, 0.75), (5.0, 2.0, 0.21), (5.0, 1.0, 0.21), (2.0, 1.0, 0.21), (1.0, 1.0, 0.21)]
+half_space = um(0.21)
+
+
+def fill_metal(number, layer, horizontal):
+    # Find the room 0.42 um from the wiring (MxFil.c) and 1 um from TRANS
+    # (MxFil.d), grown by half the fill spacing to take the fill footprints
+    # The processor does not own its input regions, so they are kept here
+    wiring = layer_shapes(layer, 0) + layer_shapes(layer, 2)
+    blocked = layer_shapes(layer, 23) + layer_shapes(layer, 24) + layer_shapes(160, 0)
+    trans = layer_shapes(26, 0)
+    room = pya.Region()
+    tiles = pya.TilingProcessor()
+    tiles.dbu = dbu
+    tiles.threads = threads
+    tiles.tile_size(200.0, 200.0)
+    tiles.tile_border(2.0, 2.0)
+    tiles.input("core", core)
+    tiles.input("wiring", wiring)
+    tiles.input("blocked", blocked)
+    tiles.input("trans", trans)
+    tiles.var("space", um(0.42))
+    tiles.var("trans_space", um(1.0))
+    tiles.var("half_space", half_space)
+    tiles.output("room", room)
+    tiles.queue("_output(room, ((core - wiring.sized(space) - blocked - trans.sized(trans_space)).sized(half_space)) & _tile)")
+    tiles.execute(f"Metal{number} fill room")
+    room.merged_semantics = False
+
+    # Fill the room pattern by pattern, each in what the one before left
+    fill_layer = layout.layer(pya.LayerInfo(layer, 22))
+    for length, width, margin in patterns:
+        x, y = (length, width) if horizontal else (width, length)
+        cell = layout.create_cell(f"Metal{number}_FILL_{int(x * 1000)}x{int(y * 1000)}")
+        cell.shapes(fill_layer).insert(pya.Box(0, 0, um(x), um(y)))
+        footprint = pya.Box(-um(margin), -um(margin), um(x + margin), um(y + margin))
+        left = pya.Region()
+        unfilled = pya.Region()
+        top.fill_region(room, cell.cell_index(), footprint, None, left, pya.Vector(0, 0), unfilled)
+        room = left + unfilled
+        room.merged_semantics = False
+    area = pya.Region(top.begin_shapes_rec(fill_layer)).area() * dbu * dbu / 1e6
+    print(f"Metal{number} fill: {area:.3f} mm2 ({time.time() - start:.0f} s)")
+
+
+# Fill each metal layer along its routing direction
+fill_metal(1, 8, True)
+fill_metal(2, 10, False)
+fill_metal(3, 30, True)
+fill_metal(4, 50, False)
+fill_metal(5, 67, True)
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False
 layout.write(out_file, save)
-print(f"Wrote {out_file}")
+print(f"Wrote {out_file} ({time.time() - start:.0f} s)")
