@@ -391,6 +391,17 @@ clock forwarded from a tree leaf next to the output registers. ``spi_sck`` is
 asynchronous to ``adc_clk``, and only the synchronizers and qualified holding
 registers listed in the interface specification cross between them.
 
+The core tree is built from the ``adc_clk`` pad through a buffered trunk to
+the core clock mux, and the SPI flops have a small tree of their own below
+the second mux. In the test modes ``rst_n`` and ``scan_en`` reach every flop,
+so every flop counts for the port skew limit of 1.2 ns. The SPI tree is
+therefore delayed on the mux's ``scan_clk`` input to within 0.8 ns of the
+core tree's mean latency at the slow corner, and no further, because the
+test modes' hold delay on ``spi_mosi`` grows with it. That hold delay is
+taken back in operation by buffers on the mux's ``spi_sck`` input, which the
+routed ECO adds until the SPI input has 0.3 ns of setup slack. Both delays
+change only the latency of the SPI flops, never the core tree.
+
 The core reset ``rst_n`` is asserted asynchronously and released through a
 two-flop synchronizer on the core clock. In test mode the synchronizer is
 bypassed so that scan controls the reset. The SPI frame logic is cleared

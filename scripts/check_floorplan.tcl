@@ -193,6 +193,33 @@ if {$guides > 0} {
   puts "NOTE: no route guides in this database"
 }
 
+# Routed signal and clock wires between Metal1 and Metal5. The signal ports
+# themselves are the kit's bond pads, drawn on TopMetal2, and carry no wire.
+set routed 0
+set high_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  incr routed
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    if {[catch {$decoder getLayer} layer] || $layer eq "NULL"} {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $metal5 || [string match Top* [$layer getName]]} {
+      lappend high_nets [$net getName]
+      break
+    }
+  }
+}
+if {$routed > 0} {
+  result [expr {[llength $high_nets] == 0}] "$routed routed nets, [llength $high_nets] with wires above Metal5 [lrange $high_nets 0 4]"
+} else {
+  puts "NOTE: no routed wires in this database"
+}
+
 # Scan chains: trace each from its scan input to its exit buffer
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -200,7 +227,8 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-# Find the next scan data pin or the chain's exit behind a net, through repair buffers
+# Find the next scan data pin or the chain's exit behind a net, through
+# repair buffers and hold delay cells
 proc next_scan_pin {net chain depth} {
   if {$depth > 8} {
     return {}
@@ -217,7 +245,8 @@ proc next_scan_pin {net chain depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+    set master [[$inst getMaster] getName]
+    if {([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]) && [[$iterm getMTerm] getName] eq "A"} {
       set found [next_scan_pin [[$inst findITerm X] getNet] $chain [expr {$depth + 1}]]
       if {$found ne ""} {
         return $found

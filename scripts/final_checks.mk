@@ -105,6 +105,19 @@ elif kind == "cut-decap":
         odb.dbInst_destroy(inst)
     print(f"Removed {len(removed)} of {len(decaps)} decap cells")
 
+elif kind == "high-wire":
+    net = odb.dbNet_create(block, "bad_high_wire")
+    net.setSigType("SIGNAL")
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(db.getTech().findLayer("TopMetal1"), "ROUTED")
+    core = block.getCoreArea()
+    encoder.addPoint(core.xMin() + 100000, core.yMin() + 100000)
+    encoder.addPoint(core.xMin() + 200000, core.yMin() + 100000)
+    encoder.end()
+    print("A signal net with a 100 um TopMetal1 wire")
+
 odb.write_db(db, target)
 endef
 
@@ -158,6 +171,10 @@ final-check-faults:
 	openroad -python -exit $(FINAL_FAULTS)/bad_odb.py cut-decap $(FINAL_DB) $(FINAL_FAULTS)/decap_cut.odb
 	$(call expect_final_failure,CHECK_DB=$(FINAL_FAULTS)/decap_cut.odb $(FLOW_OPENROAD) scripts/check_layout.tcl,\
 	  $(FINAL_FAULTS)/decap.out,DECAP AND SPARE FAIL: decap share)
+	openroad -python -exit $(FINAL_FAULTS)/bad_odb.py high-wire $(FINAL_DB) $(FINAL_FAULTS)/high_wire.odb
+	$(call expect_final_failure,CHECK_DB=$(FINAL_FAULTS)/high_wire.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl,\
+	  $(FINAL_FAULTS)/high_wire.out,FLOORPLAN CHECK FAILED)
+	@grep -q 'FAIL: .* routed nets, 1 with wires above Metal5' $(FINAL_FAULTS)/high_wire.out
 	$(PYTHON) $(FINAL_FAULTS)/bad_gds.py $(FINAL_GDS) $(FINAL_FAULTS)/tm2_close.gds
 	$(call expect_final_failure,klayout -zz -r scripts/check_tm2.py -rd gds=$(FINAL_FAULTS)/tm2_close.gds,\
 	  $(FINAL_FAULTS)/tm2.out,TM2 SPACING FAIL)
