@@ -40,9 +40,14 @@ foreach inst [$block getInsts] {
 # The margins stand for the corner scaling of the wire parasitics, which
 # this single extraction lacks: on the routed chip of run int2 sign-off read
 # 12% more wire capacitance at the slow corner, 0.25 ns less setup slack and
-# 14 fF more load on an SRAM output than this extraction did.
+# 14 fF more load on an SRAM output than this extraction did. The nets that
+# the repair makes have no parasitics until they are routed (EST-0027), so
+# it sized a wire buffer there as if it drove nothing: a buf_1 left an SRAM
+# address input at 0.82 ns. Its buffers are therefore of drive 4 and more.
 global_route -start_incremental
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_design -slew_margin 15 -cap_margin 25
+unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.08
 stage_done "repair" $start
@@ -126,11 +131,12 @@ stage_done "detailed route" $start
 
 write_db $stage_dir/11_eco.odb
 
+# Report in a session of its own, on the new database's extraction
 puts "After the ECO"
-read_routed_parasitics $stage_dir/11_eco.odb $report_dir/eco_after.spef
-report_corner_slacks
-report_checks -path_delay max -scenes slow -group_path_count 5 -format end
-report_checks -path_delay min -scenes fast -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+set ::env(EXTRACT_DB) $stage_dir/11_eco.odb
+set ::env(EXTRACT_SPEF) $report_dir/eco_after.spef
+exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
+set ::env(REPORT_DB) $stage_dir/11_eco.odb
+set ::env(REPORT_SPEF) $report_dir/eco_after.spef
+exec openroad -no_init -exit $project_dir/flow/routed_report.tcl >@ stdout 2>@ stderr
 stage_done "ECO" $start
