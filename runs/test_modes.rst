@@ -1,0 +1,74 @@
+Test-mode repair and the SPI tree
+=================================
+
+Run ``int3`` took run ``int2``'s global placement (RTL 7fa41e6) through the
+new post-tree stages: spare flops with their clock pins tied, hold repair in
+capture mode, and a delay on the SPI tree for the test modes. Figures are
+the flow's own, at global route (``make do-repair do-route-global
+FLOW_VARIANT=int3``, 8 threads), on placement or global-route parasitics.
+The same stages in the clean checkout (run ``base``) repeated the figures of
+the post-tree repair to the picosecond.
+
+Capture mode
+------------
+
+The first sign-off of ``int2`` missed hold in capture mode by 0.40 ns, from
+``scan_en`` into the scan-enable pins: the tester may change ``scan_en`` at
+the ``scan_clk`` edge (minimum input delay 0 ns), and the pins are clocked
+about 2.9 ns after it. ``flow/9_test.tcl`` now repairs hold in capture mode
+after shift mode.
+
+.. code-block:: none
+
+   Found 2214 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |  -0.746 | -232.172 | u_core.g_iq[0].u_sram.dout[27]$_DFFE_PN0P_/SCE
+       final |       0 |       7 |            0 |    +0.0% |   0.050 |   0.000 | u_core.u_channelizer.freq[0].u_nco.phase[21]$_DFF_PN0_/SCD
+   Inserted 7 hold buffers.
+
+The seven cells sit at the root of the ``scan_en`` tree.
+
+SPI tree in the test modes
+--------------------------
+
+In the test modes ``rst_n`` and ``scan_en`` reach every flop, so sign-off
+counts all 7,238 flops for the port skew limit of 1.2 ns, and the 83 SPI
+flops were 1.43 ns early on ``int2``. Three ways of delaying them were tried.
+Each delay cell in front of the SPI flops in test mode costs hold delay on
+``spi_mosi``, whose tester input may change at the clock edge, and that
+delay lies on the same path as the functional SPI input, which has 4 ns
+from the host's falling-edge launch to the next rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay on the SPI tree
+     - SPI flops behind the core mean, slow corner
+     - worst ``spi_sck`` setup at global route
+   * - none (run ``int2``)
+     - 1.43 ns (sign-off)
+     - +0.95 ns
+   * - at the SPI mux output, to the full core mean
+     - 0.06 ns (placement estimate, corners mixed)
+     - -0.25 ns
+   * - at the mux's ``scan_clk`` input, to the full core mean
+     - 0.07 ns (placement estimate, corners mixed)
+     - -1.85 ns
+   * - at the mux's ``scan_clk`` input, stopped 0.8 ns short
+     - 0.79 ns (placement estimate)
+     - -0.52 ns
+
+The failing path is ``spi_mosi`` into ``u_frame.read_frame``: four
+``sg13g2_dlygate4sd3_1`` of hold delay (1.5 ns at the fast corner, 3.4 ns at
+the slow one) between the pad and the flop. The pad alone takes 0.85 ns at
+the slow corner and 0.06 ns at the fast one, so hold delay sized at the fast
+corner costs more than twice as much at the slow one.
+
+The flow keeps the last row, which leaves 0.4 ns of the port skew limit for
+the routed tree, and takes the functional budget back in the ECO: buffers on
+the mux's ``spi_sck`` input delay the SPI flops in operation alone, lent by
+``spi_miso``, which has 12 ns of setup slack. On ``int3``'s global route
+(placement parasitics) four buffers gave the SPI group +0.33 ns and left
+``spi_miso`` 11.2 ns.
+
+What was not checked here: the port skew itself comes from sign-off on the
+routed chip (``runs/signoff.rst``), not from these placement estimates.
