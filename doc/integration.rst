@@ -64,3 +64,35 @@ With ``test_mode`` high every flop runs on ``scan_clk`` (25 MHz). Four scan
 chains enter on ``adc_data[3:0]`` and leave on ``out_data[3:0]``; ``scan_en``
 selects shift. The chain lengths and order are listed with the netlist of the
 hand-off.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout to
+``build/flow/VARIANT/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``das_demod.v``, ``das_demod_pg.v``
+     - the final netlist, without and with supply connections
+   * - ``das_demod.lef``
+     - the abstract of the chip, with its bond pads as pins
+   * - ``das_demod_func.sdc``, ``das_demod_shift.sdc``, ``das_demod_capture.sdc``
+     - the constraints of each mode as the timing tools read them
+   * - ``das_demod_slow.spef``, ``das_demod_typ.spef``, ``das_demod_fast.spef``
+     - extracted parasitics, one file per corner from the kit's extraction rules
+   * - ``das_demod_slow.lib``, ``das_demod_typ.lib``, ``das_demod_fast.lib``
+     - timing models of the chip, each written in a session with its corner alone
+   * - ``pinout.txt``
+     - every pad with its side and the centre of its cell
+   * - ``spare_cells.txt``
+     - every spare cell with its master and place, for a metal-only change
+
+The GDS with seal ring and fill is ``build/flow/VARIANT/final.gds``, and the
+scan chains in order are in ``build/flow/VARIANT/reports/scan_chains.txt``.
+The extraction rules hold one model for every corner, so the three SPEF
+files carry the same wire parasitics; the sign-off command's own corner
+parasitics are in its run folder (``parasitics/``).
