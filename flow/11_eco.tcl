@@ -12,17 +12,18 @@ protect_port_nets
 # Host outputs stay with the output step, as in the functional repair
 set_false_path -to [get_ports {out_data* out_valid out_frame}]
 
-# Extract the routed wires in a session of their own, with one model for
-# both corners
-proc read_routed_parasitics {odb_file spef_file} {
+# Extract the routed wires at each corner, in sessions of their own
+proc read_routed_parasitics {odb_file spef_prefix} {
   global project_dir
-  set ::env(EXTRACT_DB) $odb_file
-  set ::env(EXTRACT_SPEF) $spef_file
-  exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
-  read_spef -corner slow $spef_file
-  read_spef -corner fast $spef_file
+  foreach corner {slow fast} {
+    set ::env(EXTRACT_DB) $odb_file
+    set ::env(EXTRACT_CORNER) $corner
+    set ::env(EXTRACT_SPEF) ${spef_prefix}_$corner.spef
+    exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+  }
 }
-read_routed_parasitics $stage_dir/11_droute.odb $report_dir/eco_before.spef
+read_routed_parasitics $stage_dir/11_droute.odb $report_dir/eco_before
 stage_done "extraction" $start
 
 puts "Before the ECO"
@@ -37,19 +38,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and load, then setup by sizing, then hold at the fast corner.
-# The margins stand for the corner scaling of the wire parasitics, which
-# this single extraction lacks: on the routed chip of run int2 sign-off read
-# 12% more wire capacitance at the slow corner, 0.25 ns less setup slack and
-# 14 fF more load on an SRAM output than this extraction did. The nets that
-# the repair makes have no parasitics until they are routed (EST-0027), so
-# it sized a wire buffer there as if it drove nothing: a buf_1 left an SRAM
-# address input at 0.82 ns. Its buffers are therefore of drive 4 and more.
+# The margins stand for what this extraction still lacks against sign-off's,
+# such as its via resistances. The nets that the repair makes have no
+# parasitics until they are routed (EST-0027), so it sized a wire buffer
+# there as if it drove nothing: a buf_1 left an SRAM address input at 0.82 ns
+# on run int2. Its buffers are therefore of drive 4 and more.
 global_route -start_incremental
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
-repair_design -slew_margin 15 -cap_margin 25
+repair_design -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
-repair_timing -setup -setup_margin 0.3 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.08
+repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering
+repair_timing -hold -hold_margin 0.05
 stage_done "repair" $start
 
 # Delay spi_sck at its clock mux input while the SPI input misses setup. The
@@ -113,6 +112,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Route again every net whose extracted network falls apart. Sign-off's
+# trace found three spare tie nets of run base connected, but its extraction
+# split each in two, which it reads as an open
+set split [exec python3 $project_dir/flow/split_nets.py $report_dir/eco_before_slow.spef 2>@ stderr]
+foreach name $split {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set nets $name $net
+  }
+}
+puts "ECO: [llength $split] nets with a split extraction routed again: [lrange $split 0 9]"
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -132,11 +143,17 @@ stage_done "detailed route" $start
 write_db $stage_dir/11_eco.odb
 
 # Report in a session of its own, on the new database's extraction
+# Report in a session of its own, on the new database's extraction
 puts "After the ECO"
-set ::env(EXTRACT_DB) $stage_dir/11_eco.odb
-set ::env(EXTRACT_SPEF) $report_dir/eco_after.spef
-exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
+foreach corner {slow fast} {
+  set ::env(EXTRACT_DB) $stage_dir/11_eco.odb
+  set ::env(EXTRACT_CORNER) $corner
+  set ::env(EXTRACT_SPEF) $report_dir/eco_after_$corner.spef
+  exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
+}
 set ::env(REPORT_DB) $stage_dir/11_eco.odb
-set ::env(REPORT_SPEF) $report_dir/eco_after.spef
+set ::env(REPORT_SPEF) $report_dir/eco_after
 exec openroad -no_init -exit $project_dir/flow/routed_report.tcl >@ stdout 2>@ stderr
+set split [exec python3 $project_dir/flow/split_nets.py $report_dir/eco_after_slow.spef 2>@ stderr]
+puts "After the ECO: [llength $split] nets with a split extraction [lrange $split 0 9]"
 stage_done "ECO" $start

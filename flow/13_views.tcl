@@ -14,10 +14,11 @@ if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
   load_corners $stage_dir/final.odb $corner
 
-  # Extract with the kit's rules file, which holds one model for every corner
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $view_dir/das_demod_$corner.spef
+  # Extract in a session of its own, at the corner's scaling
+  set ::env(EXTRACT_DB) $stage_dir/final.odb
+  set ::env(EXTRACT_CORNER) $corner
+  set ::env(EXTRACT_SPEF) $view_dir/das_demod_$corner.spef
+  exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
   read_spef $view_dir/das_demod_$corner.spef
   write_timing_model -library_name das_demod_$corner $view_dir/das_demod_$corner.lib
   puts "Wrote the $corner SPEF and Liberty"

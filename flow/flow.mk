@@ -105,7 +105,7 @@ $(FLOW_STAGES)/11_droute.odb: $(FLOW_STAGES)/10_groute.odb flow/11_droute.tcl
 	$(call flow_stage,11_droute)
 	$(call clock_reports,11_droute)
 
-$(FLOW_STAGES)/11_eco.odb: $(FLOW_STAGES)/11_droute.odb flow/11_eco.tcl flow/extract.tcl flow/routed_report.tcl flow/spares.tcl \
+$(FLOW_STAGES)/11_eco.odb: $(FLOW_STAGES)/11_droute.odb flow/11_eco.tcl flow/extract.tcl flow/routed_report.tcl flow/split_nets.py flow/spares.tcl \
   flow/clock_tree.tcl flow/corners.tcl
 	$(call flow_stage,11_eco)
 	$(call clock_reports,11_eco)
@@ -148,7 +148,7 @@ do-finish:
 # Hand-off views of the final layout: netlists, LEF, pinout and spare
 # cells, the SDC of each mode, and SPEF and Liberty at each corner
 .PHONY: views
-views: $(FLOW_STAGES)/final.gds
+views: $(FLOW_STAGES)/final.gds flow/13_views.tcl flow/extract.tcl
 	$(call flow_stage,13_views)
 	for mode in func shift capture; do \
 	  VIEW_MODE=$$mode $(FLOW_OPENROAD) flow/13_views.tcl > $(FLOW_LOGS)/$(FLOW_VARIANT)_13_views_$$mode.log 2>&1 || exit 1; \

@@ -3,8 +3,8 @@
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
 load_corners $::env(REPORT_DB) {slow fast}
-read_spef -corner slow $::env(REPORT_SPEF)
-read_spef -corner fast $::env(REPORT_SPEF)
+read_spef -corner slow $::env(REPORT_SPEF)_slow.spef
+read_spef -corner fast $::env(REPORT_SPEF)_fast.spef
 set_false_path -to [get_ports {out_data* out_valid out_frame}]
 
 report_corner_slacks
