@@ -39,13 +39,15 @@ foreach inst [$block getInsts] {
 
 # Repair slew and load, then setup by sizing, then hold at the fast corner.
 # The margins stand for what this extraction still lacks against sign-off's,
-# such as its via resistances. The nets that the repair makes have no
+# such as its via resistances. With 10% of load margin the repair left two
+# SRAM outputs at 70 and 74 fF in sign-off (run rel2, limit 64 fF), and with
+# 25% it left none (run rel1), so load and slew keep 25% and 15%. The nets that the repair makes have no
 # parasitics until they are routed (EST-0027), so it sized a wire buffer
 # there as if it drove nothing: a buf_1 left an SRAM address input at 0.82 ns
 # on run int2. Its buffers are therefore of drive 4 and more.
 global_route -start_incremental
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 25
 unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
 repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.05

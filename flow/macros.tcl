@@ -44,7 +44,7 @@ if {[dict size $iq_macros] != 8 || [dict size $phase_macros] != 2} {
 set iq_width [[[dict get $iq_macros 0] getMaster] getWidth]
 set iq_height [[[dict get $iq_macros 0] getMaster] getHeight]
 dict for {index inst} $iq_macros {
-  set x [expr {$core_left + ($index % 4) * $iq_width}]
+  set x [expr {$core_left + ($index % 4) * ($iq_width + round($macro_gap * $dbu))}]
   if {$index < 4} {
     place_macro_at $inst $x [expr {$core_top - $iq_height}] R0
   } else {

@@ -70,6 +70,10 @@ set phase_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set iq_pattern {g_iq\\?\[([0-9]+)\\?\]}
 set phase_pattern {g_phase\\?\[([0-9]+)\\?\]}
 set macro_halo 40.0
+# Space the history macros of a row by four sites: each macro draws NWell
+# 0.78 um inside its edge, and abutted macros left 1.56 um of PWell between
+# the NWells of two macros, under the 1.8 um of NW.b1
+set macro_gap 1.92
 set narrow_channel 120.0
 
 # Routing

@@ -90,8 +90,9 @@ foreach inst $macros {
       set in_region [expr {[$box yMin] == [$core yMin]}]
       set region "south row, flush with the south edge"
     }
-    set in_region [expr {$in_region && [$box xMin] == [$core xMin] + $column * $width}]
-    append region ", column $column from the west edge"
+    set pitch [expr {$width + round($macro_gap * [$block getDbUnitsPerMicron])}]
+    set in_region [expr {$in_region && [$box xMin] == [$core xMin] + $column * $pitch}]
+    append region ", column $column from the west edge, $macro_gap um apart"
   } elseif {$master eq $phase_master && [regexp $phase_pattern $name -> index]} {
     set want [expr {$index == 0 ? "R0" : "MX"}]
     set in_region [expr {[$box xMax] == [$core xMax] && [$box yMin] > $band_bottom && [$box yMax] < $band_top}]
