@@ -15,6 +15,7 @@ SCAN_CHAINS ?= $(FLOW_STAGES)/reports/scan_chains.txt
 # a prerequisite, so that these targets never start flow stages.
 $(CHECKS_BUILD)/$(FLOW_VARIANT)_%.v: checks-force
 	@test -f $(FLOW_STAGES)/$*.odb || (echo "No database $(FLOW_STAGES)/$*.odb: run the flow or give NETLIST="; exit 1)
+	@mkdir -p $(CHECKS_BUILD)
 	@if [ ! -f $@ ] || [ $(FLOW_STAGES)/$*.odb -nt $@ ]; then \
 	  echo "Writing $@ from $(FLOW_STAGES)/$*.odb"; \
 	  NETLIST_DB=$(FLOW_STAGES)/$*.odb NETLIST_OUT=$@ $(FLOW_OPENROAD) scripts/export_netlist.tcl \
