@@ -441,7 +441,10 @@ only.
    * - north-east corner
      - SPI slave, BIST controller and reset synchronizer
 
-The history macro measures 416.64 x 336.46 um and the phase macro
+The history macros of a row stand 1.92 um (four sites) apart, because each
+macro draws Metal1 0.06 um and NWell 0.78 um inside its edge, and abutted
+macros break the kit's Metal1 space (M1.b) and NWell space (NW.b1) at every
+joint. The history macro measures 416.64 x 336.46 um and the phase macro
 784.48 x 336.46 um, 1.65 mm2 together. The core outline is fixed at RTL
 freeze from the measured standard-cell area, for 53% utilization (standard
 cells without fill or decap, plus macros, over the core area) at an aspect
@@ -464,8 +467,10 @@ ratio of 1.3. The floorplan stage derives it from the synthesized netlist:
      - 3,413 x 2,796 um
 
 The west side holds 22 pads and needs about 2,450 um of die height, so the
-pads do not set the outline. After routing the cells take 51.4% of the core
-without decap and fill.
+pads do not set the outline. The outline is fixed at RTL freeze. Measured on
+the routed chip of run rel1, the standard cells take 1,267,224 um2 without
+fill and decap and the macros 1,649,354 um2, which gives 52.7% of the
+5,535,821 um2 core at 1.30:1.
 
 Power grid: a VDD and VSS ring on TopMetal1 and TopMetal2 fed by the supply
 pads, TopMetal1 and TopMetal2 straps over the whole core, Metal5 straps over

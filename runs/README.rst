@@ -103,6 +103,37 @@ detailed placement, standard cells and macros.
      - 0 router markers, 0 antenna; kit deck in ``signoff.rst``
      - 2,915,769
 
+   * - int3
+     - 7fa41e6
+     - flow 7a46c5e: spare clocks tied, capture-mode repair, SPI tree delayed in test mode
+     - global route
+     - -0.86 (spi_sck -0.52 before the ECO's compensation)
+     - -76
+     - +0.05 (after repair)
+     - 0
+     - not run
+     - 2,913,149
+   * - rel1
+     - 7fa41e6
+     - ``make signoff`` in a clean checkout, flow 596cf69
+     - GDS and sign-off
+     - +0.048 (sign-off)
+     - 0
+     - +0.066 (fast), +0.008 in the test modes
+     - 0
+     - 2 counted (M3Fil.b); 0 router markers
+     - 2,916,578 (cells 1,267,224, macros 1,649,354)
+   * - rel2
+     - 7fa41e6
+     - as rel1 through detailed route, ECO of 52e38f6
+     - GDS, sign-off without decks
+     - +0.048 (sign-off)
+     - 0
+     - +0.050 (fast), +0.011 in the test modes
+     - 0
+     - not run (sign-off stopped for memory)
+     - as rel1
+
 Records
 -------
 
@@ -113,3 +144,8 @@ Records
 * ``clock_tree.rst``, ``post_tree_repair.rst``, ``routing.rst``,
   ``finish.rst``: the stages after placement, first on run ``repair``.
 * ``signoff.rst``: the first sign-off of the routed chip (run ``int2``).
+* ``test_modes.rst``: capture-mode repair and the SPI tree in the test modes
+  (run ``int3``).
+* ``eco.rst``: the ECO stage on the routed database.
+* ``release.rst``: ``make signoff`` from a clean checkout (runs ``rel1``,
+  ``rel2``) and the sign-off of the head's flow (run ``gap``).
