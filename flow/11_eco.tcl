@@ -23,139 +23,156 @@ proc read_routed_parasitics {odb_file spef_prefix} {
     read_spef -corner $corner ${spef_prefix}_$corner.spef
   }
 }
-read_routed_parasitics $stage_dir/11_droute.odb $report_dir/eco_before
-stage_done "extraction" $start
-
 puts "Before the ECO"
+read_routed_parasitics $stage_dir/11_droute.odb $report_dir/eco_round0
 report_corner_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+stage_done "extraction" $start
 
-# Note each cell's master and place, to find what the repairs touch
-set before [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-}
-
-# Repair slew and load, then setup by sizing, then hold at the fast corner.
-# The margins stand for what this extraction still lacks against sign-off's,
-# such as its via resistances. With 10% of load margin the repair left two
-# SRAM outputs at 70 and 74 fF in sign-off (run rel2, limit 64 fF), and with
-# 25% it left none (run rel1), so load and slew keep 25% and 15%. The nets that the repair makes have no
-# parasitics until they are routed (EST-0027), so it sized a wire buffer
-# there as if it drove nothing: a buf_1 left an SRAM address input at 0.82 ns
-# on run int2. Its buffers are therefore of drive 4 and more.
-global_route -start_incremental
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
-repair_design -slew_margin 15 -cap_margin 25
-unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2}]
-repair_timing -setup -setup_margin 0.1 -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.05
-stage_done "repair" $start
-
-# Delay spi_sck at its clock mux input while the SPI input misses setup. The
-# hold delay that the test modes put on spi_mosi, whose tester input may
-# change at the scan_clk edge, comes out of the 4 ns functional budget of the
-# same path. A later functional capture edge gives it back, lent by spi_miso,
-# which has about 12 ns of setup slack. The test modes do not see this input.
-set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
-set functional_input [$spi_mux findITerm A0]
-set box [$spi_mux getBBox]
-set dbu [$block getDbUnitsPerMicron]
-set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-for {set round 0} {$round < 12} {incr round} {
-  set input_slack [get_property [find_timing_paths -path_group spi_sck -scenes slow -sort_by_slack] slack]
-  set output_slack [get_property [find_timing_paths -to [get_ports spi_miso] -scenes slow] slack]
-  puts [format "SPI setup round %d: worst spi_sck slack %.3f ns, spi_miso %.3f ns" $round $input_slack $output_slack]
-  if {$input_slack >= 0.3 || $output_slack < 2.0} {
-    break
+# Repeat the round until the rerouted database meets setup and hold: on run
+# gap the rerouted nets of a round took 0.15 ns of the setup it had repaired,
+# so later rounds repair with more margin
+set spef_prefix $report_dir/eco_round0
+for {set round 0} {$round < 3} {incr round} {
+  # Note each cell's master and place, to find what the repairs touch
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
   }
-  set cell [expr {$input_slack < -0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-  insert_buffer -buffer_cell $cell -load_pins [sta_pin $functional_input] -location $location \
-    -buffer_name clkdly_spi_func_$round -net_name clknet_spi_func_$round
-  [$functional_input getNet] setSigType CLOCK
-}
 
-# Legalize the new and resized cells around the others, which stay put,
-# and cover the new cells with spare groups
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
-    continue
+  # Delay spi_sck at its clock mux input while the SPI input misses setup. The
+  # hold delay that the test modes put on spi_mosi, whose tester input may
+  # change at the scan_clk edge, comes out of the 4 ns functional budget of the
+  # same path. A later functional capture edge gives it back, lent by spi_miso,
+  # which has about 12 ns of setup slack. The test modes do not see this input.
+  set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
+  set functional_input [$spi_mux findITerm A0]
+  set box [$spi_mux getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set step 0} {$step < 12} {incr step} {
+    set input_slack [get_property [find_timing_paths -path_group spi_sck -scenes slow -sort_by_slack] slack]
+    set output_slack [get_property [find_timing_paths -to [get_ports spi_miso] -scenes slow] slack]
+    puts [format "SPI setup step %d: worst spi_sck slack %.3f ns, spi_miso %.3f ns" $step $input_slack $output_slack]
+    if {$input_slack >= 0.3 || $output_slack < 2.0} {
+      break
+    }
+    set cell [expr {$input_slack < -0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $cell -load_pins [sta_pin $functional_input] -location $location \
+      -buffer_name clkdly_spi_func_${round}_$step -net_name clknet_spi_func_${round}_$step
+    [$functional_input getNet] setSigType CLOCK
   }
-  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-top_up_spares $spare_reach
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Take the wires off every net on a new, resized or moved cell
-set changed 0
-set nets [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set nets [$net getName] $net
+  # Repair slew and load, then setup by sizing, then hold at the fast corner.
+  # The margins stand for what this extraction still lacks against sign-off's,
+  # such as its via resistances. With 10% of load margin the repair left two
+  # SRAM outputs at 70 and 74 fF in sign-off (run rel2, limit 64 fF), and
+  # with 25% it left none (run rel1), so load and slew keep 25% and 15%. The
+  # nets that the repair makes have no parasitics until they are routed
+  # (EST-0027), so it sized a wire buffer there as if it drove nothing: a
+  # buf_1 left an SRAM address input at 0.82 ns on run int2. Its buffers are
+  # therefore of drive 4 and more, and never delay cells. This session times
+  # the functional mode alone, where scan_clk is no clock: on run gap the
+  # repair put a delay cell on the scan_clk net as a fanout buffer, which
+  # delayed the SPI flops in the test modes by 0.55 ns and left hold from
+  # spi_mosi at -0.90 ns. For the same reason setup repair may neither remove
+  # buffers nor resize the delay cells that hold the test modes' hold delay.
+  global_route -start_incremental
+  set small_cells [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+  set_dont_use $small_cells
+  repair_design -slew_margin 15 -cap_margin 25
+  unset_dont_use $small_cells
+  set delay_cells [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"]
+  set_dont_touch $delay_cells
+  repair_timing -setup -setup_margin [expr {$round == 0 ? 0.1 : 0.2}] -skip_last_gasp -skip_buffering \
+    -skip_buffer_removal
+  unset_dont_touch $delay_cells
+  repair_timing -hold -hold_margin 0.05
+  stage_done "repair, round $round" $start
+
+  # Legalize the new and resized cells around the others, which stay put,
+  # and cover the new cells with spare groups
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
+  detailed_placement
+  top_up_spares $spare_reach
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 
-# Route again every net whose extracted network falls apart. Sign-off's
-# trace found three spare tie nets of run base connected, but its extraction
-# split each in two, which it reads as an open
-set split [exec python3 $project_dir/flow/split_nets.py $report_dir/eco_before_slow.spef 2>@ stderr]
-foreach name $split {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set nets $name $net
+  # Take the wires off every net on a new, resized or moved cell
+  set changed 0
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set now [list [[$inst getMaster] getName] [$box xMin] [$box yMin]]
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+
+  # Route again every net whose extracted network falls apart. Sign-off's
+  # trace found three spare tie nets of run base connected, but its extraction
+  # split each in two, which it reads as an open
+  set split [exec python3 $project_dir/flow/split_nets.py ${spef_prefix}_slow.spef 2>@ stderr]
+  foreach name $split {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  puts "ECO round $round: [llength $split] nets with a split extraction routed again: [lrange $split 0 9]"
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO round $round: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+  global_route -end_incremental
+  stage_done "global route, round $round" $start
+
+  # Route the touched nets, then repair antennas as the detailed route stage does
+  set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+  set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
+  route_with_antenna_rounds $route_args 2
+  stage_done "detailed route, round $round" $start
+
+  write_db $stage_dir/11_eco.odb
+  set spef_prefix $report_dir/eco_round[expr {$round + 1}]
+  read_routed_parasitics $stage_dir/11_eco.odb $spef_prefix
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts [format "ECO round %d: worst setup %.3f ns, worst hold %.3f ns on the rerouted database" $round $setup $hold]
+  if {$setup >= 0 && $hold >= 0} {
+    break
   }
 }
-puts "ECO: [llength $split] nets with a split extraction routed again: [lrange $split 0 9]"
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets to route again"
-global_route -end_incremental
-stage_done "global route" $start
 
-# Route the touched nets, then repair antennas as the detailed route stage does
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-set route_args [list -output_drc $report_dir/eco_drc.rpt -verbose 1]
-route_with_antenna_rounds $route_args 2
-stage_done "detailed route" $start
-
-write_db $stage_dir/11_eco.odb
-
-# Report in a session of its own, on the new database's extraction
-# Report in a session of its own, on the new database's extraction
+# Report in a session of its own, on the last extraction
 puts "After the ECO"
-foreach corner {slow fast} {
-  set ::env(EXTRACT_DB) $stage_dir/11_eco.odb
-  set ::env(EXTRACT_CORNER) $corner
-  set ::env(EXTRACT_SPEF) $report_dir/eco_after_$corner.spef
-  exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
-}
 set ::env(REPORT_DB) $stage_dir/11_eco.odb
-set ::env(REPORT_SPEF) $report_dir/eco_after
+set ::env(REPORT_SPEF) $spef_prefix
 exec openroad -no_init -exit $project_dir/flow/routed_report.tcl >@ stdout 2>@ stderr
-set split [exec python3 $project_dir/flow/split_nets.py $report_dir/eco_after_slow.spef 2>@ stderr]
+set split [exec python3 $project_dir/flow/split_nets.py ${spef_prefix}_slow.spef 2>@ stderr]
 puts "After the ECO: [llength $split] nets with a split extraction [lrange $split 0 9]"
 stage_done "ECO" $start
