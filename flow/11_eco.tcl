@@ -76,8 +76,19 @@ for {set round 0} {$round < 3} {incr round} {
   # the functional mode alone, where scan_clk is no clock: on run gap the
   # repair put a delay cell on the scan_clk net as a fanout buffer, which
   # delayed the SPI flops in the test modes by 0.55 ns and left hold from
-  # spi_mosi at -0.90 ns. For the same reason setup repair may neither remove
-  # buffers nor resize the delay cells that hold the test modes' hold delay.
+  # spi_mosi at -0.90 ns. With delay cells barred it put a buf_4 there (run
+  # gap3), 0.48 ns that took the test modes' clock insertion to 3.55 ns, so
+  # the nets into the clock muxes are held out of the repairs. For the same
+  # reason setup repair may neither remove buffers nor resize the delay cells
+  # that hold the test modes' hold delay.
+  set mux_nets {}
+  foreach mux {u_core.u_core_clock_mux.u_cell u_core.u_spi_clock_mux.u_cell} {
+    foreach pin {A0 A1} {
+      set net [[[$block findInst $mux] findITerm $pin] getNet]
+      $net setDoNotTouch 1
+      lappend mux_nets $net
+    }
+  }
   global_route -start_incremental
   set small_cells [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
   set_dont_use $small_cells
@@ -89,6 +100,9 @@ for {set round 0} {$round < 3} {incr round} {
     -skip_buffer_removal
   unset_dont_touch $delay_cells
   repair_timing -hold -hold_margin 0.05
+  foreach net $mux_nets {
+    $net setDoNotTouch 0
+  }
   stage_done "repair, round $round" $start
 
   # Legalize the new and resized cells around the others, which stay put,

@@ -22,11 +22,16 @@ of commit 7fa41e6 and eight flow threads:
        finish, views and sign-off
      - commit 52e38f6 (ECO on corner-scaled extraction, 10% load margin)
    * - ``gap``
-     - the flow of the head of ``main`` in this working tree, synthesis
-       copied from ``int2`` (same RTL and settings), then sign-off with
-       ``--record``
-     - history macros 1.92 um apart, ECO margins of 25% and 15%, the
-       finished fill script
+     - the flow in this working tree, synthesis copied from ``int2`` (same
+       RTL and settings), views, the full sign-off with ``--record``, the
+       netlist simulations
+     - commit 55d4d84 with the finished fill script (198fbe3): history
+       macros 1.92 um apart, one ECO round with margins of 25% and 15%
+   * - ``gap3``
+     - ``gap``'s detailed route, then the ECO and finish of the head, and
+       the sign-off command's timing group; the own checks
+     - commit 298a7d1: ECO rounds until setup and hold are met, no delay
+       cells in its repairs
 
 Commit ab129ee took in a draft of ``flow/fill_gds.py`` by mistake, so
 ``rel1`` and ``rel2`` used that draft; ``gap`` uses the finished script.
@@ -116,7 +121,68 @@ decks and a flow run beside it, so ``rel2`` has no DRC or LVS verdict.
 The ECO routed the three split spare tie nets again in ``rel2``; they came
 out with the same wires and were split again.
 
-Run ``gap``
------------
+Runs ``gap`` and ``gap3``
+-------------------------
 
-See the table in ``README.rst`` for the figures of this run.
+``gap`` is the first run with the macros apart and the finished fill. Its
+full sign-off passed every function and logic check, parasitics (no split
+net), electrical (every SRAM pin within its limits), clocks, LVS 25 of 25,
+IR drop 0.55% and antennas. Timing failed in three ways:
+
+.. code-block:: none
+
+   fail setup/func/slow_1p08V_125C: -0.041315 ns ... u_core.u_cordic.g_stage[1].u_stage.out_y[15]$_DFF_PN0_/D; 2 of 15048 endpoints miss
+   fail hold/shift/slow_1p08V_125C: -0.90221 ns (at least 0), spi_mosi to u_core.u_spi_regs.u_frame.hold_addr[0]$_DFFE_PN0P_/D; 21 of 15048 endpoints miss
+   fail removal/shift/slow_1p08V_125C: -0.002497 ns (at least 0), rst_n to u_core.u_channelizer.freq[1].u_cic_i.comb_delay3[2]$_DFF_PN0_/RESET_B
+
+The ECO's one round had repaired setup to +0.112 ns, and rerouting its 102
+nets took it back to -0.041 ns; the flow's corner-scaled extraction read
+the same figure as sign-off. The hold failure came from the ECO too: its
+``repair_design``, with buffers of drive 1 and 2 barred, put a
+``sg13g2_dlygate4sd3_1`` as a fanout buffer on the ``scan_clk`` net, which
+the functional session does not time as a clock, and the SPI flops came
+0.55 ns later in the test modes:
+
+.. code-block:: none
+
+   0.2080 ^ u_pad_scan_clk/p2c (sg13g2_IOPadIn)
+   0.7594 ^ fanout19492/X (sg13g2_dlygate4sd3_1)
+   0.9415 ^ place17163/X (sg13g2_buf_1)
+
+The ECO now repeats its round on the rerouted database until setup and hold
+are met, repairs with 0.2 ns of setup margin after the first round, bars
+delay cells from ``repair_design``, keeps buffers and delay cells out of
+setup repair, and delays ``spi_sck`` before setup repair rather than after.
+``gap3`` ran that ECO on ``gap``'s detailed route: round 0 as in ``gap``
+(-0.041 ns after rerouting), round 1 with 10 cells and 20 nets, +0.023 ns.
+Seven buffers on the mux's ``spi_sck`` input took the SPI input from
+-0.20 ns to +0.32 ns. The timing group of the sign-off command on ``gap3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gap``
+     - ``gap3``
+   * - setup, func, slow
+     - -0.041 ns
+     - +0.023 ns
+   * - hold, func, fast
+     - +0.051 ns
+     - +0.051 ns
+   * - hold, shift and capture, worst corner
+     - -0.90 ns (slow)
+     - +0.051 ns (fast)
+   * - removal, test modes
+     - -0.0025 ns
+     - pass
+   * - port skew, test modes
+     - pass
+     - 0.67 ns (limit 1.2)
+   * - electrical, parasitics, clocks, constraints
+     - pass
+     - pass
+
+Only the timing group ran on ``gap3``; its layout differs from ``gap``'s in
+the ECO's cells and nets alone, and the layout and deck checks of ``gap``
+stand for it until a full run.
