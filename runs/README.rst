@@ -134,6 +134,27 @@ detailed placement, standard cells and macros.
      - not run (sign-off stopped for memory)
      - as rel1
 
+   * - gap
+     - 7fa41e6
+     - flow 55d4d84 and fill 198fbe3: macros 1.92 um apart, one ECO round
+     - GDS and sign-off
+     - -0.041 (sign-off)
+     - -0.057
+     - +0.051 (fast); -0.90 in the test modes (ECO buffer on scan_clk)
+     - 0
+     - 0 counted
+     - 2,916,757 (cells 1,267,404)
+   * - gap3
+     - 7fa41e6
+     - gap's detailed route, ECO of 298a7d1 (two rounds)
+     - GDS, sign-off timing group
+     - +0.023 (sign-off)
+     - 0
+     - +0.051 in every mode
+     - 0
+     - not run
+     - as gap
+
 Records
 -------
 

@@ -125,9 +125,20 @@ Runs ``gap`` and ``gap3``
 -------------------------
 
 ``gap`` is the first run with the macros apart and the finished fill. Its
-full sign-off passed every function and logic check, parasitics (no split
-net), electrical (every SRAM pin within its limits), clocks, LVS 25 of 25,
-IR drop 0.55% and antennas. Timing failed in three ways:
+full sign-off (88 min) passed every function and logic check, parasitics (no
+split net), electrical (every SRAM pin within its limits), clocks, LVS 25 of
+25, IR drop 0.58% at 110.5 mW, antennas, and DRC with no marker counted: the
+main deck, the density deck and the extra rules found nothing but the kit's
+726 Pad.fR markers where a bond pad meets its I/O cell, which lie inside
+cells the command reads as black boxes. The M1.b and NW.b1 markers of the
+abutted macros and the fill markers of ``rel1`` are gone.
+
+.. code-block:: none
+
+   PASS  drc          3 of 3 items passed, 5288 s
+   SIGNOFF FAIL das_demod (not signed off): 27 passed; failed: slack; open: routing
+
+Timing failed in three ways:
 
 .. code-block:: none
 
@@ -186,3 +197,8 @@ Seven buffers on the mux's ``spi_sck`` input took the SPI input from
 Only the timing group ran on ``gap3``; its layout differs from ``gap``'s in
 the ECO's cells and nets alone, and the layout and deck checks of ``gap``
 stand for it until a full run.
+
+``runs/signoff.csv`` holds the figures that the ``record`` check compares
+with: those of ``gap``'s full run with ``--record``, with the timing
+figures renewed by ``gap3``'s timing group with ``--record``
+(``signoff run ... -D variant=gap3 --only timing --record``).
