@@ -1,8 +1,9 @@
 Sign-off from a clean checkout
 ==============================
 
-Three sign-off runs carry the chip from this session's flow, all on the RTL
-of commit 7fa41e6 and eight flow threads:
+Four runs carry the chip's current flow to sign-off, all on the RTL
+of commit 7fa41e6, with eight flow threads (six for ``gap``'s stages
+through detailed route):
 
 .. list-table::
    :header-rows: 1
