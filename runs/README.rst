@@ -155,6 +155,17 @@ detailed placement, standard cells and macros.
      - not run
      - as gap
 
+   * - gap4
+     - 7fa41e6
+     - gap's detailed route, ECO of bf0b3a2 (two rounds)
+     - GDS, sign-off timing group, own checks
+     - +0.030 (sign-off)
+     - 0
+     - +0.050 in every mode
+     - 0
+     - not run
+     - as gap
+
 Records
 -------
 

@@ -1,7 +1,7 @@
 Sign-off from a clean checkout
 ==============================
 
-Four runs carry the chip's current flow to sign-off, all on the RTL
+Five runs carry the chip's current flow to sign-off, all on the RTL
 of commit 7fa41e6, with eight flow threads (six for ``gap``'s stages
 through detailed route):
 
@@ -29,10 +29,14 @@ through detailed route):
      - commit 55d4d84 with the finished fill script (198fbe3): history
        macros 1.92 um apart, one ECO round with margins of 25% and 15%
    * - ``gap3``
-     - ``gap``'s detailed route, then the ECO and finish of the head, and
-       the sign-off command's timing group; the own checks
+     - ``gap``'s detailed route, then ECO and finish, and the sign-off
+       command's timing group; the own checks
      - commit 298a7d1: ECO rounds until setup and hold are met, no delay
        cells in its repairs
+   * - ``gap4``
+     - as ``gap3``
+     - commit bf0b3a2: the nets into the clock muxes held out of the ECO's
+       repairs
 
 Commit ab129ee took in a draft of ``flow/fill_gds.py`` by mistake, so
 ``rel1`` and ``rel2`` used that draft; ``gap`` uses the finished script.
@@ -195,9 +199,35 @@ Seven buffers on the mux's ``spi_sck`` input took the SPI input from
      - pass
      - pass
 
-Only the timing group ran on ``gap3``; its layout differs from ``gap``'s in
-the ECO's cells and nets alone, and the layout and deck checks of ``gap``
-stand for it until a full run.
+The own clock check then failed on ``gap3``: 3.549 ns of insertion in the
+test modes, because the ECO's ``repair_design``, with delay cells barred,
+had put a ``sg13g2_buf_4`` (0.48 ns) on the ``scan_clk`` net ahead of the
+core clock mux. The nets into both clock muxes are now held out of the
+ECO's repairs (commit bf0b3a2). ``gap4`` ran that ECO on ``gap``'s detailed
+route (round 0 -0.041 ns, round 1 +0.030 ns after rerouting), then finish,
+the timing group of the sign-off command and the own layout checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gap4``
+   * - setup, func, slow
+     - +0.030 ns
+   * - hold, every mode
+     - +0.050 ns
+   * - port skew, test modes
+     - 0.68 ns
+   * - slack, electrical, parasitics, clocks, constraints
+     - 8 of 8 checks pass, 63 of 63 slack items
+   * - clock insertion (own check)
+     - 3.364 ns latest (shift and capture, slow), pass
+   * - decap, spare reach, TM2.bR (own checks)
+     - pass
+
+Only the timing group ran on ``gap3`` and ``gap4``; their layouts differ
+from ``gap``'s in the ECO's cells and nets alone, and the layout and deck
+checks of ``gap`` stand for them until a full run.
 
 ``runs/signoff.csv`` holds the figures that the ``record`` check compares
 with: those of ``gap``'s full run with ``--record``, with the timing

@@ -30,11 +30,12 @@ every function, logic and timing target passed in every mode at the slow,
 typical and fast corners, with LVS, IR drop and antennas clean. The flow at
 the head of `main` adds the finished fill, the history macros spaced apart
 and an ECO that repeats until the rerouted database meets timing. Its last
-full sign-off is run `gap`, and the sign-off command's timing group passed
-on run `gap3`; the ECO was then changed once more to keep the clock mux
-inputs out of its repairs (run `gap4`, `runs/release.rst`). The one row in
-`signoff/pending` is the routing limit, which counts the bond-pad ports on
-TopMetal2.
+full sign-off is run `gap` (DRC, LVS, IR, electrical and parasitics pass;
+its one-round ECO missed timing), and on run `gap4`, the head's ECO on
+`gap`'s detailed route, the sign-off command's timing group and the own
+layout checks pass. No single run has given SIGNOFF PASS: the head's flow
+still needs one full `make signoff`, and the one row in `signoff/pending`
+is the routing limit, which counts the bond-pad ports on TopMetal2.
 
 ## Targets
 
@@ -44,11 +45,11 @@ another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.048 ns; `gap3` +0.023 ns (CORDIC) | met |
-| hold, fast corner | 50 ps uncertainty | +0.066 ns in operation, +0.008 ns in shift and capture; `gap3` +0.051 ns in every mode | met |
+| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.048 ns; `gap4` +0.030 ns (CORDIC) | met |
+| hold, fast corner | 50 ps uncertainty | +0.066 ns in operation, +0.008 ns in shift and capture; `gap4` +0.050 ns in every mode | met |
 | SPI SCK | 25 MHz asynchronous, 16 ns in, 20 ns out | spi_sck setup +0.47 ns (slow), hold +0.16 ns (fast) | met |
 | ADC input and host output budgets | 4.5 ns in, 4.0 ns out | host outputs: setup +2.46 ns, hold +0.22 ns at the fast corner | met |
-| clock insertion delay from the pad | at most 3.5 ns | 3.26 ns latest (func, slow), 3.20 ns (test modes); `gap3` 3.55 ns in the test modes (a buffer of the ECO on scan_clk, fixed at the head) | met in `rel1` |
+| clock insertion delay from the pad | at most 3.5 ns | 3.26 ns latest (func, slow), 3.20 ns (test modes); `gap4` 3.36 ns (test modes, slow) | met |
 | scan shift | 25 MHz, chains balanced | four chains of 1,810/1,810/1,809/1,809 flops, shifted on the final netlist; port skew in the test modes 0.63 ns (limit 1.2) | met |
 | latency, last sample to first byte | fixed, at most 47 cycles | 43 cycles, spread 0 (RTL and both netlists) | met |
 | position rate | one position every 8 cycles | 8 cycles | met |
@@ -59,7 +60,7 @@ another run.
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | no pair closer | met |
 | signal routing | Metal1 to Metal5 | no signal wire above Metal5; the 35 ports are bond pads on TopMetal2 | pending (limit) |
 | GDS | DRC and LVS clean, no antenna violations, density | run `gap`: DRC 0 markers, LVS 25 of 25, antennas and density pass (`rel1`: 2 markers of a fill draft) | met in `gap` |
-| SRAM pin slew and load | Liberty limits | one address input at 0.643 ns against 0.595 ns; `gap` and `gap3` within every limit | met at the head |
+| SRAM pin slew and load | Liberty limits | one address input at 0.643 ns against 0.595 ns; `gap` and `gap4` within every limit | met at the head |
 | size | about 31,000 cells | 73,797 logic cells | not met; see below |
 
 ## Verification
