@@ -34,8 +34,10 @@ full sign-off is run `gap` (DRC, LVS, IR, electrical and parasitics pass;
 its one-round ECO missed timing), and on run `gap4`, the head's ECO on
 `gap`'s detailed route, the sign-off command's timing group and the own
 layout checks pass. No single run has given SIGNOFF PASS: the head's flow
-still needs one full `make signoff`, and the one row in `signoff/pending`
-is the routing limit, which counts the bond-pad ports on TopMetal2.
+still needs one full `make signoff`. `signoff/pending` is empty: the
+locked limits no longer hold a routing limit (it counted the bond-pad ports
+on TopMetal2), and the own floorplan check measures signal routing on Metal1
+to Metal5.
 
 ## Targets
 
@@ -54,11 +56,12 @@ another run.
 | latency, last sample to first byte | fixed, at most 47 cycles | 43 cycles, spread 0 (RTL and both netlists) | met |
 | position rate | one position every 8 cycles | 8 cycles | met |
 | core outline | about 1.3:1 at 53% | 2,682.24 x 2,063.88 um (1.30:1), 52.7% | met |
+| die area | at most 9,550,000 um2 (the outline of the RTL freeze) | 3,413 x 2,796 um = 9,542,748 um2 | met |
 | static IR drop | 1.6% at the workload's power | 0.55% (110 mW workload) | met |
 | decap | at least 5% of standard-cell area | 5.44% (68,991 um2) | met |
 | spare cells | within 150 um of every cell | 141.9 um worst, 130 groups | met |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | no pair closer | met |
-| signal routing | Metal1 to Metal5 | no signal wire above Metal5; the 35 ports are bond pads on TopMetal2 | pending (limit) |
+| signal routing | Metal1 to Metal5 (own check: `scripts/check_floorplan.tcl` on the final database, failing on a copy with a TopMetal1 wire in `make final-check-faults`) | no signal or clock wire above Metal5 (`rel2`: 0 of 84,488 routed nets); the 35 ports are bond pads on TopMetal2 | met (own check) |
 | GDS | DRC and LVS clean, no antenna violations, density | run `gap`: DRC 0 markers, LVS 25 of 25, antennas and density pass (`rel1`: 2 markers of a fill draft) | met in `gap` |
 | SRAM pin slew and load | Liberty limits | one address input at 0.643 ns against 0.595 ns; `gap` and `gap4` within every limit | met at the head |
 | size | about 31,000 cells | 73,797 logic cells | not met; see below |
