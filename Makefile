@@ -2,6 +2,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
+# Extra arguments of the full sign-off run, such as --record
+SIGNOFF_ARGS ?=
 CONFIG := signoff/das_demod.toml
 
 # Flow stages from synthesis through global route
@@ -55,7 +57,7 @@ check-placed: $(FLOW_STAGES)/5_place.odb
 # own checks, each run whatever the others give
 signoff: finish views
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) --out build/signoff/das_demod || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -D variant=$(FLOW_VARIANT) --out build/signoff/das_demod || status=1; \
 	$(MAKE) netlist-sims FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	CHECK_DB=$(FLOW_STAGES)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) final-checks FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_SPEF_DIR=build/signoff/das_demod/parasitics || status=1; \
