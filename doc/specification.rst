@@ -397,10 +397,16 @@ the second mux. In the test modes ``rst_n`` and ``scan_en`` reach every flop,
 so every flop counts for the port skew limit of 1.2 ns. The SPI tree is
 therefore delayed on the mux's ``scan_clk`` input to within 0.8 ns of the
 core tree's mean latency at the slow corner, and no further, because the
-test modes' hold delay on ``spi_mosi`` grows with it. That hold delay is
-taken back in operation by buffers on the mux's ``spi_sck`` input, which the
-routed ECO adds until the SPI input has 0.3 ns of setup slack. Both delays
-change only the latency of the SPI flops, never the core tree.
+test modes' hold delay on ``spi_mosi`` and ``spi_cs_n`` grows with it. In
+operation that hold delay lies inside the 4 ns window between the input
+delay of 16 ns and the next rising edge of ``spi_sck``. The mux's
+``spi_sck`` input is therefore delayed to the same target, within 0.8 ns of
+the core tree's mean latency at the slow corner (about 1.3 ns of delay),
+which ``spi_miso`` can lend from its 12 ns of output slack. Both targets are
+set in the post-tree repair, ahead of any hold repair, and change only the
+latency of the SPI flops, never the core tree. The routed ECO adds buffers
+on the ``spi_sck`` input only if the SPI input still has less than 0.3 ns
+of setup slack.
 
 The core reset ``rst_n`` is asserted asynchronously and released through a
 two-flop synchronizer on the core clock. In test mode the synchronizer is

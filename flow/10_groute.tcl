@@ -157,7 +157,7 @@ set_false_path -to [get_ports {out_data* out_valid out_frame}]
 estimate_parasitics -global_routing
 puts "Global route timing before repair"
 report_corner_slacks
-repair_design
+repair_electrical
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair_design.rpt

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
 source $project_dir/flow/spares.tcl
+source $project_dir/flow/wire_paths.tcl
 source $project_dir/flow/clock_tree.tcl
 set start [clock seconds]
 load_corners $stage_dir/11_droute.odb {slow fast}
@@ -64,15 +65,8 @@ for {set round 0} {$round < 3} {incr round} {
     [$functional_input getNet] setSigType CLOCK
   }
 
-  # Repair slew and load, then setup by sizing, then hold at the fast corner.
-  # The margins stand for what this extraction still lacks against sign-off's,
-  # such as its via resistances. With 10% of load margin the repair left two
-  # SRAM outputs at 70 and 74 fF in sign-off (run rel2, limit 64 fF), and
-  # with 25% it left none (run rel1), so load and slew keep 25% and 15%. The
-  # nets that the repair makes have no parasitics until they are routed
-  # (EST-0027), so it sized a wire buffer there as if it drove nothing: a
-  # buf_1 left an SRAM address input at 0.82 ns on run int2. Its buffers are
-  # therefore of drive 4 and more, and never delay cells. This session times
+  # Repair slew and load (the margins and cells of repair_electrical), then
+  # setup by sizing, then hold at the fast corner. This session times
   # the functional mode alone, where scan_clk is no clock: on run gap the
   # repair put a delay cell on the scan_clk net as a fanout buffer, which
   # delayed the SPI flops in the test modes by 0.55 ns and left hold from
@@ -90,10 +84,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   global_route -start_incremental
-  set small_cells [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
-  set_dont_use $small_cells
-  repair_design -slew_margin 15 -cap_margin 25
-  unset_dont_use $small_cells
+  repair_electrical
   set delay_cells [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"]
   set_dont_touch $delay_cells
   repair_timing -setup -setup_margin [expr {$round == 0 ? 0.1 : 0.2}] -skip_last_gasp -skip_buffering \
@@ -144,17 +135,8 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
 
-  # Route again every net whose extracted network falls apart. Sign-off's
-  # trace found three spare tie nets of run base connected, but its extraction
-  # split each in two, which it reads as an open
   set split [exec python3 $project_dir/flow/split_nets.py ${spef_prefix}_slow.spef 2>@ stderr]
-  foreach name $split {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      dict set nets $name $net
-    }
-  }
-  puts "ECO round $round: [llength $split] nets with a split extraction routed again: [lrange $split 0 9]"
+  puts "ECO round $round: [llength $split] nets with a split extraction: [lrange $split 0 9]"
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -189,4 +171,19 @@ set ::env(REPORT_SPEF) $spef_prefix
 exec openroad -no_init -exit $project_dir/flow/routed_report.tcl >@ stdout 2>@ stderr
 set split [exec python3 $project_dir/flow/split_nets.py ${spef_prefix}_slow.spef 2>@ stderr]
 puts "After the ECO: [llength $split] nets with a split extraction [lrange $split 0 9]"
+
+# Write the paths of a split net again in reverse order. The extraction
+# orders each wire's paths first, and on runs rel1 and rel2 that ordering
+# dropped the link at a Metal2 junction of three spare tie nets, whose wires
+# are whole: the extraction read each as two pieces, an open. Routing them
+# again gave the same wires. The same shapes in reverse order are read whole.
+set split [wires_split_by_ordering $stage_dir/11_eco.odb]
+if {[llength $split]} {
+  foreach name $split {
+    reverse_wire_paths [$block findNet $name]
+  }
+  write_db $stage_dir/11_eco.odb
+  set split [wires_split_by_ordering $stage_dir/11_eco.odb]
+  puts "After reordering: [llength $split] nets split by wire ordering [lrange $split 0 9]"
+}
 stage_done "ECO" $start

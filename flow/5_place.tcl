@@ -7,7 +7,9 @@ source $project_dir/flow/scan_stitch.tcl
 set start [clock seconds]
 load_stage $stage_dir/4_pdn.odb
 
+hold_clock_mux_inputs 1
 global_placement -density $place_density -routability_driven -timing_driven
+hold_clock_mux_inputs 0
 stage_done "global placement" $start
 
 set chains [stitch_scan_chains $scan_chains [expr {round(40.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]]

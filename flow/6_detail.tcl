@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 protect_port_nets
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 stage_done "repair_design" $start
 
 # Size and buffer the setup paths in operation, with the case analysis back on

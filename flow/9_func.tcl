@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
+source $project_dir/flow/clock_tree.tcl
 set start [clock seconds]
 load_corners $stage_dir/9_outputs.odb {slow fast}
 protect_port_nets
@@ -13,11 +14,20 @@ estimate_parasitics -placement
 # output delay cells
 set_false_path -to [get_ports {out_data* out_valid out_frame}]
 
+# Delay spi_sck at its clock mux input until the SPI tree lags the core tree
+# by 0.8 ns, as the test modes' scan_clk input does. The hold delay that the
+# test modes put on spi_mosi and spi_cs_n, whose tester inputs may change at
+# the scan_clk edge, lies in the 4 ns window of the same inputs in operation,
+# and a functional capture edge as late as the test one gives it back. The
+# delay is lent by spi_miso, which has about 12 ns of setup slack. Without it
+# spi_sck setup was -0.14 ns on run gap's detailed route.
+delay_spi_tree A0 0.8 clkdly_spi_op
+
 puts "Before repair"
 report_corner_slacks
 
 # Slew and capacitance, then setup at the slow corner and hold at the fast one
-repair_design
+repair_electrical
 stage_done "repair_design" $start
 # Buffering is left out of setup repair: it strung dozens of rebuffer
 # cells on the CORDIC paths, which legalization then spread apart and

@@ -15,15 +15,6 @@ set dbu [$block getDbUnitsPerMicron]
 protect_port_nets
 estimate_parasitics -placement
 
-# Mean late arrival, which is the slow corner's with both corners loaded
-proc mean_late {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [get_property [sta_pin $iterm] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
-}
-
 # Delay the SPI tree towards the core tree's mean latency in the test modes.
 # In test mode scan_clk reaches the 83 SPI flops through their own small
 # tree about 1.2 ns before the core flops, near the port skew limit of
@@ -34,32 +25,7 @@ proc mean_late {iterms} {
 # scan_clk edge, and that delay is taken from the 4 ns functional budget of
 # the same path (a full balance left -1.8 ns of spi_sck setup on run int3).
 if {$mode eq "shift"} {
-  set core_mux [$block findInst u_core.u_core_clock_mux.u_cell]
-  set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
-  set core_sinks {}
-  foreach iterm [tree_sinks [[$core_mux findITerm X] getNet]] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master getType] eq "CORE" && [$master getName] ne "sg13g2_slgcp_1"} {
-      lappend core_sinks $iterm
-    }
-  }
-  set spi_sinks [tree_sinks [[$spi_mux findITerm X] getNet]]
-  set test_input [$spi_mux findITerm A1]
-  lassign [inst_centre $spi_mux] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  set core_mean [mean_late $core_sinks]
-  for {set round 0} {$round < 24} {incr round} {
-    estimate_parasitics -placement
-    set gap [expr {$core_mean - [mean_late $spi_sinks]}]
-    puts [format "SPI balance round %d: core mean %.3f ns at the slow corner, SPI tree %.3f ns behind" $round $core_mean $gap]
-    if {$gap < 0.8} {
-      break
-    }
-    set cell [expr {$gap > 1.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_2"}]
-    insert_buffer -buffer_cell $cell -load_pins [sta_pin $test_input] -location $location \
-      -buffer_name clkdly_spi_$round -net_name clknet_spi_dly_$round
-    [$test_input getNet] setSigType CLOCK
-  }
+  delay_spi_tree A1 0.8 clkdly_spi
 }
 
 puts "Before repair"

@@ -39,6 +39,35 @@ proc route_with_antenna_rounds {route_args rounds} {
   }
 }
 
+# Repair slew, load and fanout with margins and buffers of drive 4 and more.
+# The margins stand for what a placement or routing estimate lacks against
+# sign-off's extraction: with 10% of load margin two SRAM outputs came out at
+# 70 and 74 fF in sign-off (run rel2, limit 64 fF), and a buf_2 of the
+# placement repair left an SRAM address input at 0.643 ns against 0.595 ns
+# after 600 um of wire (run rel1). A new net has no parasitics until it is
+# routed (EST-0027), so a small buffer there is sized as if it drove nothing.
+proc repair_electrical {} {
+  set small_cells [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+  set_dont_use $small_cells
+  hold_clock_mux_inputs 1
+  repair_design -slew_margin 15 -cap_margin 25
+  hold_clock_mux_inputs 0
+  unset_dont_use $small_cells
+}
+
+# Keep the resizer off the nets into the two clock muxes. The functional
+# constraints leave scan_clk unclocked, so a repair buffers it as a data net,
+# and a buf_8 that timing-driven placement put ahead of the core mux took the
+# test modes' mean clock latency from 3.43 to 4.71 ns in a trial run.
+proc hold_clock_mux_inputs {state} {
+  set block [ord::get_db_block]
+  foreach mux {u_core.u_core_clock_mux.u_cell u_core.u_spi_clock_mux.u_cell} {
+    foreach pin {A0 A1} {
+      [[[$block findInst $mux] findITerm $pin] getNet] setDoNotTouch $state
+    }
+  }
+}
+
 # Report a stage's elapsed time
 proc stage_done {name start} {
   puts [format "%s: %.1f min" $name [expr {([clock seconds] - $start) / 60.0}]]
