@@ -162,8 +162,23 @@ sign-off limits allows 1.5 times 62,000 cells.
 Notes
 -----
 
-* Yosys warns of registers that drive a constant as well
+* Yosys warned of registers that drive a constant as well
   (``Drivers conflicting with a constant 1'0 driver``, on two 32-bit
-  registers). This is not traced yet.
+  registers). Reading the same run's canonical RTLIL back with
+  ``proc; opt_expr; check`` names them: ``$procdff$2481`` is the loop index
+  ``m`` of ``conj_product`` (``rtl/conj_product.v``, the clocked process at
+  line 162 of that revision) and ``$procdff$2631`` the loop index ``f`` of
+  ``combiner`` (line 54). Each ``integer`` was declared once in its module
+  and used as a ``for`` index both in a clocked process and in a
+  combinational one, so ``proc`` made a register holding the index's final
+  value (8 for ``m``, 4 for ``f``, hence the single bit at 1) beside the
+  constant that the combinational process leaves on the same wire. The
+  warning is harmless: the unrolled loops read the index only as
+  constants, so the register has no load and ``opt_clean`` removed it, and no
+  such flop is in the netlist. In the frozen RTL (commit 7fa41e6) the clocked
+  loops use ``genvar`` blocks and only combinational processes use these
+  indices, and the same check on that RTL gives no warning (``check``
+  after ``read_slang`` of every file), nor does the synthesis log of run
+  ``close1``.
 * The RTL changed after this run (channelizer, mixer, conj_product, combiner,
   spi_frame). The later run is in the placement record.
