@@ -157,7 +157,12 @@ set_false_path -to [get_ports {out_data* out_valid out_frame}]
 estimate_parasitics -global_routing
 puts "Global route timing before repair"
 report_corner_slacks
-repair_electrical
+# Plain repair here: with the margins of repair_electrical a wire buffer over
+# an SRAM found no free site among the decap cells (DPL-0036, trial exp1),
+# and the ECO repairs with those margins on the extracted route
+hold_clock_mux_inputs 1
+repair_design
+hold_clock_mux_inputs 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair_design.rpt
