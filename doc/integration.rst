@@ -86,10 +86,21 @@ Hand-off views
      - extracted parasitics, one file per corner from the kit's extraction rules
    * - ``das_demod_slow.lib``, ``das_demod_typ.lib``, ``das_demod_fast.lib``
      - timing models of the chip, each written in a session with its corner alone
-   * - ``pinout.txt``
-     - every pad with its side and the centre of its cell
-   * - ``spare_cells.txt``
-     - every spare cell with its master and place, for a metal-only change
+   * - ``pinout.csv``
+     - every pad of the ring, one row each (committed as ``doc/pinout.csv``)
+   * - ``spares.csv``
+     - every spare cell with its place and tie connections, for a metal-only change (committed as ``doc/spares.csv``)
+
+The pinout lists the 55 pads counter-clockwise from the south-west corner,
+with positions on a side counted in the same direction. Its columns are the
+ring position, side, position on the side, bond pad centre (x and y in um), pad
+instance, pad cell, port, direction, function in operation and in test mode,
+and supply domain. A supply pad's port is the net it feeds.
+
+The spare list has a row for each input pin of a spare cell, with the tie net
+and the tie cell that drives it, and a row for each tie cell's output. Its
+other columns are the group, instance, cell, placement point in um (the
+lower-left corner, as in DEF) and orientation.
 
 The GDS with seal ring and fill is ``build/flow/VARIANT/final.gds``, and the
 scan chains in order are in ``build/flow/VARIANT/reports/scan_chains.txt``.

@@ -103,3 +103,12 @@ reason = "the 10 pF board load is above the output pad's Liberty limit of 2.1 pF
 name = ["rst_n", "scan_clk"]
 modes = ["func"]
 driver = "sg13g2_buf_4"
+
+# Committed hand-off tables, written by flow/13_views.tcl from the final database
+[[rebuilt]]
+committed = "doc/pinout.csv"
+built = "build/flow/base/views/pinout.csv"
+
+[[rebuilt]]
+committed = "doc/spares.csv"
+built = "build/flow/base/views/spares.csv"
