@@ -4,40 +4,313 @@ Integration notes
 The chip sits between a 14-bit, 100 MS/s ADC and the host FPGA of a
 fiber-monitoring unit, and takes over the demodulation that the FPGA did on
 the previous board. The pinout is the previous board's: ADC on the west edge,
-host output on the east edge, SPI, reset and test pins on the north edge.
+host output on the east edge, SPI, reset and test pins on the north edge, and
+supply pads alone on the south edge. The register map and the datapath
+arithmetic are in the interface specification and the chip specification.
+Figures measured on a layout are collected under Layout figures, each with
+the run that gave it.
 
-Board connections
+Supplies
+--------
+
+The chip has two supply domains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - nets
+     - pads
+     - feeds
+   * - core, 1.2 V
+     - ``VDD``, ``VSS``
+     - six ``sg13g2_IOPadVdd``, six ``sg13g2_IOPadVss``
+     - the standard cells and the ten SRAM macros, through a ring and straps on TopMetal1 and TopMetal2
+   * - pad ring, 3.3 V
+     - ``IOVDD``, ``IOVSS``
+     - four ``sg13g2_IOPadIOVdd``, four ``sg13g2_IOPadIOVss``
+     - the drivers and receivers of every signal pad
+
+Every signal pad belongs to the 3.3 V domain, so the ADC, the host and the
+SPI master see 3.3 V I/O. The supply pads sit on every side. Positions are
+counted counter-clockwise from the south-west corner, as in the pinout view,
+and the ring position is given in parentheses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - ``VDD``
+     - ``VSS``
+     - ``IOVDD``
+     - ``IOVSS``
+   * - south
+     - 6
+     - 1 (1), 5 (5)
+     - 2 (2), 6 (6)
+     - 3 (3)
+     - 4 (4)
+   * - east
+     - 15
+     - 5 (11)
+     - 6 (12)
+     - 7 (13)
+     - 9 (15)
+   * - north
+     - 12
+     - 12 (33)
+     - 11 (32)
+     - 7 (28)
+     - 6 (27)
+   * - west
+     - 22
+     - 7 (40), 18 (51)
+     - 6 (39), 17 (50)
+     - 13 (46)
+     - 11 (44)
+
+Connect every supply pad. Each clock pad sits between the two pads of an I/O
+supply pair, ``adc_clk`` at west position 12 and ``out_clk`` at east
+position 8. The core power of the workload and the static IR drop at that
+power are given under Layout figures.
+
+Power-up and reset
+------------------
+
+No order between the two supplies is specified for the chip. Keep ``rst_n``
+low while the supplies come up, and tie ``test_mode`` and ``scan_en`` low on
+the board. Every flop has an asynchronous reset, so ``rst_n`` clears the chip
+as soon as it falls. Its release passes through a two-flop synchronizer on
+``adc_clk``, so ``adc_clk`` must run when you release it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - release
+   * - ``rst_n`` low
+     - 30 ns, 3 ``adc_clk`` cycles, with both supplies stable
+     - every register, the datapath, BIST and its results, the SPI logic, the history (the next pulse has no history)
+     - The synchronizer's second flop rises on the second ``adc_clk`` edge after ``rst_n`` rises, and the core acts on register writes and pulse starts from the third edge. A release close to an edge can take one edge more.
+   * - ``spi_cs_n`` high
+     - 40 ns, 4 ``adc_clk`` cycles, one ``spi_sck`` period at 25 MHz
+     - the SPI frame logic: bit counter, shift register, ``spi_miso``
+     - at the fall of ``spi_cs_n``
+   * - ``CONTROL.restart`` written 1
+     - one register write
+     - the channelizer, records in flight, the framer and the history state, but no register
+     - It acts in the second ``adc_clk`` cycle after the write takes effect.
+
+After a core reset the 40 ns of ``spi_cs_n`` come from the RTL. The SPI frame
+logic stays cleared until a two-flop synchronizer on ``adc_clk`` has seen
+``spi_cs_n`` high and a blocking flop behind it has fallen, which takes three
+``adc_clk`` cycles. The constraints allow 10 ns more for ``spi_cs_n`` to reach
+the synchronizer. The flops in the ``spi_sck`` domain that hold the address,
+the write word and the request toggles for the core are cleared by the core
+reset alone.
+
+Follow this order at power-up:
+
+1. Bring up ``VDD`` and ``IOVDD`` with ``rst_n`` low, ``spi_cs_n`` high and
+   ``spi_sck`` low.
+2. Start ``adc_clk`` and keep ``rst_n`` low for at least 30 ns (3 cycles)
+   after both supplies are stable. While ``rst_n`` is low, ``out_clk`` runs,
+   ``out_data``, ``out_valid`` and ``out_frame`` are 0, and ``spi_miso`` is 0.
+3. Release ``rst_n`` and keep ``spi_cs_n`` high for at least 60 ns
+   (6 ``adc_clk`` cycles) after that, two cycles for the core to leave reset
+   and 40 ns for the SPI logic.
+4. Read ``ID`` as described under SPI and registers. A frame that starts
+   earlier is refused and returns the status byte 0x00. Raise ``spi_cs_n``
+   for 40 ns and repeat the read.
+
+A frame in progress when ``rst_n`` falls is lost. ``rst_n`` in operation
+resets the whole chip, and you then program every register again.
+
+ADC interface
+-------------
+
+The chip registers ``adc_data[13:0]`` and ``pulse_start`` on the rising edge
+of ``adc_clk`` (100 MHz), which you route from the ADC's forwarded clock
+output. They may change from 0 to 4.5 ns after a rising edge at the pins and
+must then hold until the next rising edge, so the chip needs 5.5 ns of setup
+and 0 ns of hold at its pins. The ADC inputs met this budget in the sign-off
+of run rel1.
+
+The number code is selectable. After reset the chip reads ``adc_data`` as
+two's complement. Set ``CONTROL.offset_binary`` (bit 1) for an ADC that gives
+offset binary. The chip then inverts bit 13 after the input register, which
+turns offset binary into two's complement. The bit acts at once. Every write
+to ``CONTROL`` sets both ``enable`` (bit 0) and ``offset_binary`` from the
+written word, so include your code bit in every ``CONTROL`` write, also when
+you start BIST or a restart.
+
+A pulse start is the first word sampled with ``pulse_start`` high after a
+word sampled with it low. Hold ``pulse_start`` high for at least one cycle.
+
+Host interface
+--------------
+
+``out_clk`` is the core clock, forwarded from a leaf of the clock tree next
+to the output registers through an output pad of the same kind as the data
+(``sg13g2_IOPadOut16mA``). It lags ``adc_clk`` at the pins by roughly the
+core clock's insertion delay (see Layout figures) plus the delay of the output
+pad, so you must clock the host's capture registers from ``out_clk``.
+
+The chip launches ``out_data``, ``out_valid`` and ``out_frame`` on the core
+clock edge that it forwards as ``out_clk``. At the pins, into a 10 pF board
+load each, they change only after ``out_clk`` rises and settle at least
+4.0 ns before its next rising edge. The host may therefore need up to 4.0 ns
+of setup, and its hold time must be 0 ns or less. The data paths are built with
+more delay than the ``out_clk`` path so that they never change before
+``out_clk`` rises at the pin. The setup and hold margins of the layout are
+given under Layout figures.
+
+Each position of an accepted pulse gives a record of four bytes on four
+consecutive cycles, most significant byte first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - ``out_data``
+     - ``out_valid``
+     - ``out_frame``
+   * - 0
+     - phase[23:16]
+     - 1
+     - 1 for position 0 of a pulse, else 0
+   * - 1
+     - phase[15:8]
+     - 1
+     - 0
+   * - 2
+     - phase[7:0]
+     - 1
+     - 0
+   * - 3
+     - quality, with bit 7 fade, bit 6 no history and bits 5:0 the magnitude average in half-octave steps
+     - 1
+     - 0
+
+``phase`` is the accumulated phase of the position in units of 1/65,536 turn
+and wraps. Between records ``out_valid`` is 0 and ``out_data`` is 0. Records
+of one pulse start exactly D cycles apart (8 for F = 4), in position order,
+so ``out_valid`` is high for four cycles of every eight during a pulse. The
+flags and the magnitude code are defined in the chip specification (Unwrap and
+history state). A restart or a BIST start cuts a record that is on the pins
+short after the byte being sent.
+
+Every record leaves the chip the same fixed number of cycles after the
+``adc_clk`` edge that samples its window's last ADC word, 43 cycles
+(interface specification, Output record). The host can therefore gate ranges
+by counting cycles from ``out_frame``.
+
+SPI and registers
 -----------------
 
-* Route ``adc_clk`` from the ADC's forwarded clock output. The ADC data and
-  ``pulse_start`` must be valid from 4.5 ns after the rising edge at the pins
-  to the next rising edge (input delay 0 to 4.5 ns).
-* The host samples ``out_data``, ``out_valid`` and ``out_frame`` on the rising
-  edge of ``out_clk``. The chip launches them on the same ``adc_clk`` edge
-  that it forwards as ``out_clk``, so they are valid from
-  that edge to 4.0 ns before the next one, into a 10 pF board load. The host's
-  hold time must be 0 ns or less. The data paths are built with more delay
-  than the ``out_clk`` path so that they never change before ``out_clk``
-  rises at the pin.
-* SPI runs at up to 25 MHz in mode 0. ``spi_miso`` changes after the rising
-  edge of ``spi_sck`` and is valid for a full period less 20 ns. The chip is
-  the only device on ``spi_miso``; the pad always drives.
-* Tie ``test_mode`` and ``scan_en`` low in the system.
-* The core supply is 1.2 V (VDD, VSS) and the pad ring 3.3 V (IOVDD, IOVSS).
+SPI runs in mode 0 at up to 25 MHz, asynchronous to ``adc_clk``, most
+significant bit first. The host changes ``spi_mosi`` and ``spi_cs_n`` within
+16 ns after a falling edge of ``spi_sck``, and the chip samples ``spi_mosi``
+on the rising edge. The chip launches ``spi_miso`` on a rising edge, and it
+reaches the pin within 20 ns and holds past the next rising edge, where the
+host samples it. The chip is the only device on ``spi_miso``, and the pad
+always drives. Keep ``spi_cs_n`` high for at least 40 ns between frames.
 
-Start-up sequence
------------------
+Rising edges are counted from 1 after ``spi_cs_n`` falls:
 
-1. Hold ``rst_n`` low for at least 30 ns with ``adc_clk`` running, then
-   release it.
-2. Raise ``spi_cs_n`` for at least 40 ns before the first frame.
-3. Read ``ID`` and check the status byte 0x5A in the turnaround of the read.
-4. Write the NCO steps and offsets, ``RANGE``, ``START_OFFSET``, the gains,
-   ``THRESHOLD`` and ``LEAK``.
-5. Optionally run BIST: write ``CONTROL.bist_start`` and poll ``STATUS``
-   until BIST done (about 10,300 ``adc_clk`` cycles, 103 us).
-6. Set ``CONTROL.enable``. The next pulse start is accepted, and its records
-   carry the no-history flag. Records of the second pulse on carry phase.
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - write frame (40 edges)
+     - read frame (48 edges)
+   * - 1 to 8
+     - command, bit 7 = 0 and bits 6:0 the address
+     - command, bit 7 = 1 and bits 6:0 the address
+   * - 9 to 16
+     - data[31:24]
+     - status byte on ``spi_miso``, 0x5A if accepted, 0x00 if refused
+   * - 17 to 40
+     - data[23:0], committed on edge 40
+     - data[31:8] on ``spi_miso``
+   * - 41 to 48
+     - not used
+     - data[7:0] on ``spi_miso``
+
+A write frame that ends before edge 40 writes nothing. A committed write takes
+effect in the core within 5 ``adc_clk`` cycles of edge 40. The registers and
+their reset values are listed in the interface specification (Registers).
+Program them in this order after reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - address
+     - register
+     - what you write and what it sets
+   * - 1
+     - 0x00
+     - ``ID`` (read)
+     - Expect 0xDA5D0104 (F = 4) and the status byte 0x5A.
+   * - 2
+     - 0x01
+     - ``CONTROL``
+     - 0x0 for a two's complement ADC, 0x2 for offset binary. ``enable`` stays 0, so no pulse is accepted while you program the rest.
+   * - 3
+     - 0x08 to 0x0B
+     - ``NCO_STEP_0`` to ``NCO_STEP_3``
+     - the phase step per sample of each probe frequency, 2^32 per turn, round(2^32 x f / 100 MHz) for a tone at f in the ADC signal
+   * - 4
+     - 0x10 to 0x13
+     - ``NCO_OFFSET_0`` to ``NCO_OFFSET_3``
+     - the NCO phase at sample 0 of each pulse
+   * - 5
+     - 0x04
+     - ``RANGE``
+     - positions per pulse, 16 to 2,048 (the chip clamps other values)
+   * - 6
+     - 0x05
+     - ``START_OFFSET``
+     - samples from the pulse start to window 0 (see Aligning positions)
+   * - 7
+     - 0x18 to 0x1B
+     - ``GAIN_0`` to ``GAIN_3``
+     - the combiner gain of each frequency, 128 for unity
+   * - 8
+     - 0x06
+     - ``THRESHOLD``
+     - the fade threshold on the combined magnitude
+   * - 9
+     - 0x07
+     - ``LEAK``
+     - the shift of the magnitude average
+   * - 10
+     - 0x01
+     - ``CONTROL`` (optional)
+     - 0x8 or 0xA starts BIST (see Memory BIST).
+   * - 11
+     - 0x01
+     - ``CONTROL``
+     - 0x1 or 0x3 sets ``enable``. The next pulse start is accepted, and its records carry the no-history flag. Records of the second pulse on carry phase.
+
+Steps 3 to 9 may come in any order, because no pulse is accepted before step
+11 and the first accepted pulse takes every value written before it. You can
+read each register back to check it.
+
+In operation, a write to an NCO register, ``RANGE`` or ``START_OFFSET``
+applies from the next accepted pulse and restarts the history, even if the
+value is the same. That pulse carries the no-history flag. ``GAIN_f``,
+``THRESHOLD`` and ``LEAK`` change without a restart. The interface
+specification (Registers, When settings take effect) leaves the order free
+for a write of these three that takes effect between a pulse's acceptance and
+the arrival of its first record at the unit, ``START_OFFSET`` + D + 40 cycles
+later. Such a write may apply to that pulse or to the next one. Write them
+at least that long after a pulse start, or between pulses, to know which
+pulse takes them.
 
 Aligning positions
 ------------------
@@ -45,9 +318,7 @@ Aligning positions
 Record p is the CIC output at the end of samples p*D to p*D + D - 1 after
 ``START_OFFSET``. Its response spans the 29 samples ending there and is
 centred 10.5 samples (1.3 positions) earlier. Set ``START_OFFSET`` so that
-position 0 falls where the host wants it, allowing for that delay. Every
-record leaves the chip the same fixed number of cycles after its window's last
-sample, so the host can gate ranges by counting cycles from ``out_frame``.
+position 0 falls where the host wants it, allowing for that delay.
 
 Pulse timing
 ------------
@@ -55,15 +326,213 @@ Pulse timing
 A pulse start is accepted only after the previous pulse has taken its last
 window sample. For range R and offset O, the shortest pulse period is
 O + R * D cycles. An earlier pulse start is ignored and sets
-``STATUS.overrun``; clear it by writing 1.
+``STATUS.overrun``. Clear the flag by writing 1 to it. A pulse start with
+``CONTROL.enable`` at 0 is ignored without a flag.
+
+Memory BIST
+-----------
+
+BIST runs March C- on all ten SRAM macros in parallel. It overwrites every
+word, so the first pulse accepted after it carries the no-history flag. Run
+it before you set ``enable``, or between pulses, since a BIST start ends the
+pulse in progress and drops its records in flight.
+
+1. Write ``CONTROL`` with ``bist_start`` (bit 3) and your ``offset_binary``
+   bit, 0x8 or 0xA. This write also clears ``enable``.
+2. Poll ``STATUS`` until ``done`` (bit 2) is 1. BIST takes about 10,300
+   ``adc_clk`` cycles (103 us). This is an estimate, since it rests on the
+   read timing of the kit's SRAM models.
+3. Read ``STATUS.failed`` (bit 3). If it is 1, read ``BIST_FAIL`` to find
+   the failing macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bit
+     - meaning
+   * - ``STATUS`` (0x02)
+     - 1
+     - BIST busy
+   * - ``STATUS`` (0x02)
+     - 2
+     - BIST done, cleared when BIST starts
+   * - ``STATUS`` (0x02)
+     - 3
+     - BIST failed, the OR of every ``BIST_FAIL`` bit
+   * - ``BIST_FAIL`` (0x03)
+     - 2f + b
+     - history macro of frequency f, bank b (frequencies 0 and 1 in the north row, 2 and 3 in the south row)
+   * - ``BIST_FAIL`` (0x03)
+     - 8 + b
+     - phase macro b (bank 0 upper, bank 1 lower in the east column)
+
+Bank 0 holds positions 0 to 1,023 and bank 1 positions 1,024 to 2,047, so a
+failing macro affects only its half of the range. The results stay until the
+next BIST start or ``rst_n``. A BIST start while BIST runs is ignored. Pulse
+starts during BIST are ignored without an overrun.
 
 Test mode
 ---------
 
-With ``test_mode`` high every flop runs on ``scan_clk`` (25 MHz). Four scan
-chains enter on ``adc_data[3:0]`` and leave on ``out_data[3:0]``; ``scan_en``
-selects shift. The chain lengths and order are listed with the netlist of the
-hand-off.
+With ``test_mode`` high, ``scan_clk`` clocks every flop and ``rst_n`` drives
+every reset directly, bypassing the synchronizer. ``adc_clk`` and ``spi_sck``
+are not used. The test pins and the pins they take over are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - in shift
+     - in capture
+   * - ``test_mode``
+     - held high
+     - held high
+   * - ``scan_clk``
+     - 25 MHz, forwarded on ``out_clk``
+     - 25 MHz, forwarded on ``out_clk``
+   * - ``scan_en``
+     - held high
+     - low, a tester input
+   * - ``rst_n``
+     - tester input, held high except to test resets
+     - tester input
+   * - ``adc_data[3:0]``
+     - scan inputs of chains 0 to 3
+     - tester inputs
+   * - ``out_data[3:0]``
+     - scan outputs of chains 0 to 3
+     - tester outputs
+   * - ``adc_data[13:4]``, ``pulse_start``, ``spi_cs_n``, ``spi_mosi``
+     - tester inputs
+     - tester inputs
+   * - ``out_data[7:4]``, ``out_valid``, ``out_frame``, ``spi_miso``
+     - tester outputs
+     - tester outputs
+
+The tester timing is the same in shift and capture, against the rising edge
+of ``scan_clk`` at its pin (period 40 ns), with 10 pF on every output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - timing at the pins
+   * - tester inputs, with the scan inputs and, in capture, ``scan_en``
+     - change from 0 to 16 ns after a rising edge and hold until the next one
+   * - tester outputs, with the scan outputs
+     - valid from 20 ns after the rising edge that launches them until the next rising edge
+
+Chain n enters on ``adc_data[n]`` and leaves on ``out_data[n]``. The flow cuts
+the flops into four bands of equal count from south to north, one chain each,
+and gives the remainder to the lowest-numbered chains. Each chain runs from
+the ADC pads in the west to the output pads in the east, with any flops on
+the SPI clock at its end. The lengths are given under Layout figures, and the order of
+every chain is in the scan chain report of the hand-off. A load takes as many
+shift cycles as the longest chain. The SRAM macros are not in the chains, and
+BIST tests them.
+
+The two clock muxes are plain multiplexers. Change ``test_mode`` only while
+``rst_n`` is low, so that a glitch on either clock tree meets flops held in
+reset.
+
+Metal-only ECO
+--------------
+
+Spare groups are placed over the whole core for a change in the metal layers
+alone, and every standard cell lies within 150 um of a complete group. Each
+group N holds ten cells, whose outputs are left open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - inputs
+   * - ``spare_N_tielo``
+     - ``sg13g2_tielo``
+     - drives the net ``spare_N_lo``
+   * - ``spare_N_tiehi``
+     - ``sg13g2_tiehi``
+     - drives the net ``spare_N_hi``
+   * - ``spare_N_nand2_0``, ``spare_N_nand2_1``
+     - ``sg13g2_nand2_1``
+     - A and B on ``spare_N_lo``
+   * - ``spare_N_nor2_0``, ``spare_N_nor2_1``
+     - ``sg13g2_nor2_1``
+     - A and B on ``spare_N_lo``
+   * - ``spare_N_inv_0``, ``spare_N_inv_1``
+     - ``sg13g2_inv_1``
+     - A on ``spare_N_lo``
+   * - ``spare_N_mux2``
+     - ``sg13g2_mux2_1``
+     - A0, A1 and S on ``spare_N_lo``
+   * - ``spare_N_flop``
+     - ``sg13g2_dfrbpq_1``
+     - D and CLK on ``spare_N_lo``, RESET_B on ``spare_N_hi``
+
+A layout engineer makes the change in these steps:
+
+1. Take the spare list written with the layout you change, and mark the
+   spare cells that earlier changes have used.
+2. Find the cells that the change connects to, and pick the nearest group
+   in the spare list that has the free cells you need. The list gives the
+   lower-left corner of each cell in um, as in DEF.
+3. On each input of a spare cell that you use, cut the wire from the tie net
+   (``spare_N_lo`` or ``spare_N_hi``). Leave the tie cells in place, since
+   they still hold the unused inputs.
+4. Route the new connections on Metal1 to Metal5 only. TopMetal1 and
+   TopMetal2 carry the power grid and the bond pads, and the project's
+   floorplan check fails on any signal wire above Metal5. Fix an antenna violation on a new
+   wire with a jump to a higher metal layer, never with a diode, which would
+   change the base layers.
+5. Make the same change in the netlist, so that LVS compares the layout with
+   it. A spare flop that you use is outside the scan chains, and its clock
+   pin adds a load to the clock tree.
+6. Stream the layout and add the seal ring and fill as the finish stage
+   does. Then compare every layer below Metal1 with the released GDS. The
+   XOR must be empty.
+7. Rerun the sign-off: the sign-off command at every mode and corner, with
+   DRC, LVS, antennas, density and timing on new parasitics, and the own
+   layout checks. Write the hand-off views again, so that the netlist,
+   parasitics, timing models and spare list match the changed layout.
+
+Layout figures
+--------------
+
+These figures come from layout runs on the RTL of the freeze. Run rel1 is
+``make signoff`` in a clean checkout. Run gap4 is the ECO of the current flow
+on the detailed route of run gap, followed by the timing group of the sign-off
+command and the own layout checks. The final sign-off run of the current flow
+will replace them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - host outputs into 10 pF, setup and hold margin at the fast corner
+     - setup +2.46 ns, hold +0.22 ns (run rel1)
+     - 0 ns
+   * - clock insertion from the pad, latest, operation at the slow corner
+     - 3.26 ns (run rel1)
+     - 3.5 ns
+   * - clock insertion from the ``scan_clk`` pad, test modes
+     - 3.20 ns (run rel1), 3.36 ns at the slow corner (run gap4)
+     - 3.5 ns
+   * - worst hold margin inside the chip
+     - +0.050 ns in every mode (run gap4)
+     - 0 ns
+   * - static IR drop of the core supply
+     - 0.55% at 110 mW of workload power (run rel1)
+     - 1.6%
+   * - scan chain lengths
+     - chains 0 and 1 with 1,810 flops, chains 2 and 3 with 1,809 (run rel1)
+     - balanced
+   * - spare groups in the committed spare list
+     - 128 (run gap)
+     - every cell within 150 um of a group
 
 Hand-off views
 --------------
@@ -105,5 +574,5 @@ lower-left corner, as in DEF) and orientation.
 The GDS with seal ring and fill is ``build/flow/VARIANT/final.gds``, and the
 scan chains in order are in ``build/flow/VARIANT/reports/scan_chains.txt``.
 The extraction rules hold one model for every corner, so the three SPEF
-files carry the same wire parasitics; the sign-off command's own corner
+files carry the same wire parasitics. The sign-off command's own corner
 parasitics are in its run folder (``parasitics/``).

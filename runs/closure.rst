@@ -1,0 +1,122 @@
+Closure of the head's flow
+==========================
+
+The frozen design (RTL 7fa41e6) had met every sign-off item, but never in
+one run. This record follows the causes that the ECO had been closing, the
+trials that settled them, and the closure run ``close2``: ``make signoff``
+in a fresh clone at eight threads, with ``--record``.
+
+CORDIC setup
+------------
+
+The worst setup endpoints before the ECO lie in the CORDIC. On run
+``gap``'s detailed route the worst path runs from
+``g_stage[2].u_stage.out_x[6]`` to ``g_stage[3].u_stage.out_z[14]`` at the
+slow corner: 0.47 ns clock to output, a carry chain of about 27 cells
+(5.1 ns), the rotation direction (1.6 ns) with its fanout (0.86 ns through a
+buf_4 and two buf_1 that timing-driven placement had kept), and the angle
+adder (0.85 ns). The path never leaves the CORDIC, so placing the CORDIC
+nearer the combiner cannot shorten it.
+
+.. code-block:: none
+
+     5    0.039    0.536    0.489    9.300 ^ _234312_/Y (sg13g2_xnor2_1)
+     6    0.049    0.109    0.328   10.724 ^ place12766/X (sg13g2_buf_4)
+     8    0.030    0.199    0.263   10.995 ^ place12765/X (sg13g2_buf_1)
+     5    0.025    0.166    0.273   11.270 ^ place12764/X (sg13g2_buf_1)
+
+Timing-driven placement kept 4,058 buf_1 cells on run ``gap``. A trial
+(``exp2``) that kept buffers of drive 1 and 2 out of placement took this
+path from -0.23 to +0.01 ns before the post-tree repair, but the repair's
+sizing had already brought ``gap`` to -0.02 ns, so the gain after repair was
+0.03 ns, for 78,000 um2 more cell area (2.7%). It was not taken. What is
+left between the post-tree estimate (-0.02 ns) and the detailed route
+(-0.12 ns in the ECO's extraction, capacitance x1.12) is the routed wire
+load. The ECO's sizing closes it in its first round (``gap4``: one cell
+resized, nine pins swapped), which is a small last step, not a closure
+method.
+
+SPI input setup
+---------------
+
+``spi_mosi`` is launched on the falling edge of ``spi_sck`` with 16 ns of
+input delay and captured on the next rising edge, a window of 4 ns. The
+test modes time the same input against ``scan_clk`` with a minimum input
+delay of 0 ns, and the SPI tree there is delayed to 0.8 ns short of the core
+tree's mean latency, so hold repair puts about 3 ns of delay cells (at the
+slow corner) on the input. In operation that delay sat in the 4 ns window
+against an SPI tree of 1.0 ns:
+
+.. code-block:: none
+
+   37.059 v u_pad_spi_mosi/p2c (sg13g2_IOPadIn)
+   37.854 v hold19312/X (sg13g2_dlygate4sd3_1)
+   38.747 v hold19309/X (sg13g2_dlygate4sd3_1)
+   39.670 ^ hold19310/X (sg13g2_dlygate4sd3_1)
+   40.491 v hold19311/X (sg13g2_dlygate4sd3_1)
+   -0.141   slack (VIOLATED)
+
+The ECO had closed it with up to seven buffers on the ``spi_sck`` input of
+the SPI clock mux. The post-tree repair now gives that input the same
+stated target as the ``scan_clk`` input: the SPI tree lags the core tree's
+mean latency by 0.8 ns at the slow corner. ``spi_miso`` lends the delay
+from its 12.9 ns of output slack. On trial ``exp1`` (``gap``'s placement)
+``spi_sck`` setup at global route went from -0.66 to +0.60 ns.
+
+SRAM pins
+---------
+
+All eight history macros share one address register, whose fanout
+placement buffers split over 460 to 660 um of wire with buf_2 cells. On run
+``rel1`` one address input came out at 0.643 ns against 0.595 ns, and on
+``rel2`` two read data outputs at 70 and 74 fF against 64 fF. The ECO had
+carried margins of 15% of slew and 25% of load with buffers of drive 4 and
+more, and every electrical repair from placement on now uses the same
+settings (``repair_electrical`` in ``flow/load.tcl``). The placement
+estimate still reads the long address nets as within their limit, so the
+buf_2 drivers stay until the ECO extracts the route; see the closure run
+below for what remained before the ECO.
+
+The same repairs now leave the nets into the two clock muxes alone. The
+functional constraints leave ``scan_clk`` unclocked, and trial ``exp2`` got
+a buf_8 from timing-driven placement ahead of the core mux, which took the
+test modes' mean clock latency from 3.43 to 4.71 ns.
+
+A margin repair at global route (trial ``exp1``) put a wire buffer over an
+SRAM where the decap cells left no site (``DPL-0036``), so the global-route
+repair stays plain.
+
+Spare tie nets read as open
+---------------------------
+
+On runs ``rel1`` and ``rel2`` the sign-off extraction left three spare tie
+nets (``spare_33_lo``, ``spare_52_lo``, ``spare_122_lo``) in two pieces
+each. Their wires are whole: a centre-line graph of each net from the DEF is
+one tree, no two pins touch, and the tie cell is not at the break. Each
+SPEF record has a second resistor tree that starts at a load pin and never
+reaches the tie cell, and each break lies at a Metal2 point on a load pin
+where four wire directions meet on a Via1 pin drop:
+
+.. code-block:: none
+
+   spare_33_lo   driver tree ends  6 *43229:14 *43229:23 1.6808
+                 second tree      19 *272655:S *43229:86 20
+
+The extraction orders each wire's paths before it extracts (odb's wire
+ordering), and that ordering drops the link at such a junction for one
+order of the paths. The same paths written in reverse order, with the same
+shapes, are read whole. On ``rel1``'s final database the ordering splits
+exactly the three nets (``flow/split_wires.py``), none after reversing
+them, and the flow's extraction then reads none as split. On ``gap`` the
+router made no such junction, by chance. Routing the nets again had given
+the same wires. The ECO now finds the nets that the ordering splits in its
+database and writes their paths again in reverse order
+(``flow/wire_paths.tcl``); it no longer routes them again.
+
+Synthesis warning and pad rules
+-------------------------------
+
+The Yosys warning of registers that also drive a constant came from loop
+indices of an RTL before the freeze and is gone at the freeze (see the
+synthesis record). The 726 Pad.fR markers of the main deck stand, for the
+reasons in the pad rules record.
