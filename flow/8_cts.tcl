@@ -39,9 +39,9 @@ clock_tree_synthesis \
   -repair_clock_nets
 stage_done "clock_tree_synthesis" $start
 
-# Buffer the adc_clk trunk from the pad to the mux, which the tree builder
-# moved to the tree's root: a buffer beside the pad, then one every 400 um
-proc buffer_trunk {mux_iterm pad_iterm spacing} {
+# Buffer a trunk from a clock pad to a mux input: a buffer beside the pad,
+# then one every 400 um. Any buffers already on the way are removed first.
+proc buffer_trunk {mux_iterm pad_iterm spacing name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [$mux_iterm getNet]
@@ -78,14 +78,24 @@ proc buffer_trunk {mux_iterm pad_iterm spacing} {
       set x $x1
       set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
     }
-    set next [odb::dbNet_create $block clknet_adc_clk_trunk_$index]
-    add_clock_buffer clkbuf_adc_clk_trunk_$index sg13g2_buf_16 $net $next $x $y
+    set next [odb::dbNet_create $block clknet_${name}_trunk_$index]
+    add_clock_buffer clkbuf_${name}_trunk_$index sg13g2_buf_16 $net $next $x $y
     set net $next
   }
   $mux_iterm connect $net
-  puts [format "Trunk: %d buffers over %.0f um from the adc_clk pad to the mux" $count [expr {$length / double($dbu)}]]
+  puts [format "Trunk %s: %d buffers over %.0f um from the pad to the mux" $name $count [expr {$length / double($dbu)}]]
 }
-buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm p2c] 400
+
+# Give adc_clk its trunk, which the tree builder moved to the tree's root
+buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm p2c] 400 adc_clk
+
+# Give scan_clk a trunk to each mux. Left to the pad alone, its 2 mm of wire
+# to both muxes reached 0.75 ns of slew, and the test modes' clock insertion
+# came within 0.15 ns of its 3.5 ns limit.
+set scan_clk_pad [[$block findInst u_pad_scan_clk] findITerm p2c]
+set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
+buffer_trunk [$core_mux findITerm A1] $scan_clk_pad 400 scan_clk
+buffer_trunk [$spi_mux findITerm A1] $scan_clk_pad 400 scan_clk_spi
 
 # Walk up the tree from a register's clock pin by a number of buffer levels
 proc tree_net_above {clock_iterm levels} {
