@@ -39,6 +39,43 @@ clock_tree_synthesis \
   -repair_clock_nets
 stage_done "clock_tree_synthesis" $start
 
+# A point at a distance along the L-shaped path from a pad to a mux, leaving
+# the pad's side first
+proc trunk_point {x0 y0 x1 y1 along vertical_first} {
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 > $x0 ? 1 : -1}]
+  set sy [expr {$y1 > $y0 ? 1 : -1}]
+  if {$vertical_first} {
+    if {$along <= $dy} {
+      return [list $x0 [expr {$y0 + $sy * $along}]]
+    }
+    return [list [expr {$x0 + $sx * min($along - $dy, $dx)}] $y1]
+  }
+  if {$along <= $dx} {
+    return [list [expr {$x0 + $sx * $along}] $y0]
+  }
+  return [list $x1 [expr {$y0 + $sy * min($along - $dx, $dy)}]]
+}
+
+# Whether a point lies outside the core or on a macro or its halo
+proc blocked_point {x y} {
+  global macros macro_halo
+  set block [ord::get_db_block]
+  set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+    return 1
+  }
+  foreach macro $macros {
+    set box [$macro getBBox]
+    if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Buffer a trunk from a clock pad to a mux input: a buffer beside the pad,
 # then one every 400 um. Any buffers already on the way are removed first.
 proc buffer_trunk {mux_iterm pad_iterm spacing name} {
@@ -67,23 +104,32 @@ proc buffer_trunk {mux_iterm pad_iterm spacing name} {
   lassign [iterm_centre $mux_iterm] x1 y1
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {int($length / ($spacing * $dbu)) + 1}]
+  set core [$block getCoreArea]
+  set vertical_first [expr {$y0 > [$core yMax] || $y0 < [$core yMin]}]
   $mux_iterm disconnect
+  set previous -1
+  set placed 0
   for {set index 0} {$index < $count} {incr index} {
     set along [expr {$index == 0 ? 10 * $dbu : $index * $spacing * $dbu}]
-    set dx [expr {abs($x1 - $x0)}]
-    if {$along <= $dx} {
-      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $along}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx)}]
+
+    # Slide a buffer along the path into the core and out of any macro's
+    # keep-out, and drop it where it would land within 50 um of the one before
+    set point [trunk_point $x0 $y0 $x1 $y1 $along $vertical_first]
+    while {[blocked_point {*}$point] && $along < $length} {
+      set along [expr {$along + 5 * $dbu}]
+      set point [trunk_point $x0 $y0 $x1 $y1 $along $vertical_first]
     }
+    if {$previous >= 0 && $along - $previous < 50 * $dbu} {
+      continue
+    }
+    set previous $along
     set next [odb::dbNet_create $block clknet_${name}_trunk_$index]
-    add_clock_buffer clkbuf_${name}_trunk_$index sg13g2_buf_16 $net $next $x $y
+    add_clock_buffer clkbuf_${name}_trunk_$index sg13g2_buf_16 $net $next {*}$point
     set net $next
+    incr placed
   }
   $mux_iterm connect $net
-  puts [format "Trunk %s: %d buffers over %.0f um from the pad to the mux" $name $count [expr {$length / double($dbu)}]]
+  puts [format "Trunk %s: %d buffers over %.0f um from the pad to the mux" $name $placed [expr {$length / double($dbu)}]]
 }
 
 # Give adc_clk its trunk, which the tree builder moved to the tree's root
