@@ -86,6 +86,23 @@ A margin repair at global route (trial ``exp1``) put a wire buffer over an
 SRAM where the decap cells left no site (``DPL-0036``), so the global-route
 repair stays plain.
 
+Test-mode clock trunk
+---------------------
+
+With the clock mux inputs held out of placement, nothing buffered
+``scan_clk`` any more: its pad drove 1.5 mm of wire to the core mux and
+1.2 mm to the SPI mux, with 0.75 ns of slew at the pad already on run
+``gap4``. The first closure attempt (``close1`` stopped, ``close2`` first
+start) read the test modes' latest clock latency at 4.02 ns after the
+post-tree repair with placement parasitics, against 3.87 ns for ``gap``,
+whose routed chip measured 3.36 ns against the limit of 3.5 ns. The clock
+tree stage now gives ``scan_clk`` a trunk of buf_16 cells to each mux, as
+``adc_clk`` has (3.83 ns on the same database, trial ``exp4``). The trunk's
+first buffers, placed beside the north pad, lay over the history macro row
+and could not be legalized (``DPL-0036``), so trunk buffers now leave a
+north or south pad's side first and slide along the path into the core and
+off the macros' keep-outs.
+
 Spare tie nets read as open
 ---------------------------
 

@@ -66,6 +66,18 @@ another run.
 | SRAM pin slew and load | Liberty limits | one address input at 0.643 ns against 0.595 ns; `gap` and `gap4` within every limit | met at the head |
 | size | about 31,000 cells | 73,797 logic cells | not met; see below |
 
+## Pad exit markers
+
+The kit's main DRC deck reports 726 markers of its recommended rule Pad.fR,
+"Min. recommended Metal(n), TopMetal1, TopMetal2 exit length" of 7.00 um
+(SG13G2 Layout Rules, section 6.9), on run `gap`'s GDS. Every marker lies
+inside an I/O cell, 3 to 7 um from the edge where the kit's bond pad abuts
+it, because the cell's pad pin is only 3 um deep there. The bond pads sit at
+the kit's own offset, and clips of the six pad cells with that bond pad give
+the same markers per cell. The sign-off command reads the I/O cells as black
+boxes and does not count them. They stand; `runs/pad_rules.rst` gives the
+counts per cell and the offsets tried.
+
 ## Verification
 
 The testbench `tb/das_demod_tb.sv` checks every output byte against the
@@ -106,7 +118,7 @@ their generator, runs lock, design, bench, coverage and mutants under
     make place       # synthesis through detailed placement
     make groute      # global route and placed timing
     make finish      # clock tree, routing, ECO, GDS with seal ring and fill
-    make views       # hand-off views: netlist, LEF, SDC, SPEF, Liberty, pinout, spares
+    make views       # hand-off views: netlists, LEF, SDC, SPEF, Liberty, doc/pinout.csv, doc/spares.csv
     make signoff     # all of the above, the sign-off command and the own checks
 
 `make signoff` takes about three hours on eight threads (`FLOW_THREADS=8`).
