@@ -34,7 +34,7 @@ stage_done "extraction" $start
 # gap the rerouted nets of a round took 0.15 ns of the setup it had repaired,
 # so later rounds repair with more margin
 set spef_prefix $report_dir/eco_round0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   # Note each cell's master and place, to find what the repairs touch
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -75,25 +75,24 @@ for {set round 0} {$round < 3} {incr round} {
   # the nets into the clock muxes are held out of the repairs. For the same
   # reason setup repair may neither remove buffers nor resize the delay cells
   # that hold the test modes' hold delay.
-  set mux_nets {}
-  foreach mux {u_core.u_core_clock_mux.u_cell u_core.u_spi_clock_mux.u_cell} {
-    foreach pin {A0 A1} {
-      set net [[[$block findInst $mux] findITerm $pin] getNet]
-      $net setDoNotTouch 1
-      lappend mux_nets $net
-    }
-  }
   global_route -start_incremental
+
+  # Lift the case analysis on scan_en and test_mode for the electrical
+  # repair, as placement does: held constant, their nets are not repaired,
+  # and on run close2 the test_mode pad drove 1.36 ns of slew (limit 1.2 ns)
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_electrical
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+  # Size for setup with the last gasp phase, which on run close2 was left out
+  # and three rounds ended at -0.04 ns on one CORDIC endpoint
+  hold_clock_mux_inputs 1
   set delay_cells [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"]
   set_dont_touch $delay_cells
-  repair_timing -setup -setup_margin [expr {$round == 0 ? 0.1 : 0.2}] -skip_last_gasp -skip_buffering \
-    -skip_buffer_removal
+  repair_timing -setup -setup_margin [expr {$round == 0 ? 0.1 : 0.2}] -skip_buffering -skip_buffer_removal
   unset_dont_touch $delay_cells
   repair_timing -hold -hold_margin 0.05
-  foreach net $mux_nets {
-    $net setDoNotTouch 0
-  }
+  hold_clock_mux_inputs 0
   stage_done "repair, round $round" $start
 
   # Legalize the new and resized cells around the others, which stay put,
