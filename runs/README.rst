@@ -166,6 +166,57 @@ detailed placement, standard cells and macros.
      - not run
      - as gap
 
+   * - exp1
+     - 7fa41e6
+     - gap's placement; SPI tree target in operation, margin repairs from placement on (30145bb)
+     - global route (failed: DPL-0036 after a margin repair there)
+     - -0.94; spi_sck +0.60 (gap -0.66)
+     - -66.8
+     - not run
+     - 0
+     - not run
+     - 2,808,463
+   * - exp2
+     - 7fa41e6
+     - as exp1, with buf_1, buf_2 and delay cells kept out of timing-driven placement
+     - global route
+     - -1.87; +0.01 before post-tree repair (gap -0.23)
+     - -66.1
+     - not run
+     - 0
+     - not run
+     - 2,875,286
+   * - exp3
+     - 7fa41e6
+     - gap's power grid, placement with the clock mux inputs held out
+     - global placement (scan_clk left unbuffered, as intended)
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - exp4
+     - 7fa41e6
+     - close2's placement, clock tree with scan_clk trunks (5c4d3dc)
+     - clock tree
+     - test modes' latest clock latency 3.83 ns (4.02 without trunks)
+     -
+     -
+     -
+     - not run
+     -
+   * - close1
+     - 7fa41e6
+     - ``make signoff`` in a fresh clone, flow of 0e74e64
+     - detailed route (stopped for close2)
+     -
+     -
+     -
+     -
+     - not run
+     -
+
 Records
 -------
 
@@ -181,3 +232,6 @@ Records
 * ``eco.rst``: the ECO stage on the routed database.
 * ``release.rst``: ``make signoff`` from a clean checkout (runs ``rel1``,
   ``rel2``) and the sign-off of the head's flow (run ``gap``).
+* ``closure.rst``: the causes that the ECO had been closing, the trials
+  ``exp1`` to ``exp4``, and the closure run ``close2``.
+* ``pad_rules.rst``: the Pad.fR markers at the bond pads.

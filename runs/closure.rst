@@ -137,3 +137,51 @@ The Yosys warning of registers that also drive a constant came from loop
 indices of an RTL before the freeze and is gone at the freeze (see the
 synthesis record). The 726 Pad.fR markers of the main deck stand, for the
 reasons in the pad rules record.
+
+The closure run
+---------------
+
+``close2`` is ``make signoff SIGNOFF_ARGS=--record`` at eight flow threads
+in a fresh clone. Its synthesis, floorplan and placement ran at commit
+1ab3605. As each fault below came up, the stage that changed was fixed on
+``main``, the clone was moved to the new commit with ``git pull``, and
+``make`` ran again from that stage, as its dependencies on the flow scripts
+decide: the clock tree twice (the ``scan_clk`` trunk and its legalization),
+then the ECO. The stages before each restart do not read the files that
+changed.
+
+Before the ECO, on its own extraction of the detailed route (capacitance
+x1.12 and x0.88):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``gap`` (before)
+     - ``close2``
+   * - worst ``adc_clk`` setup, slow corner
+     - -0.12 ns
+     - -0.16 ns (one CORDIC endpoint)
+   * - worst ``spi_sck`` setup, slow corner
+     - -0.20 ns
+     - +0.95 ns
+   * - worst hold, fast corner
+     - -0.01 ns
+     - 0.00 ns
+   * - SRAM pins over their slew or load limit
+     - 1 address input (``gap4``'s first round)
+     - none
+   * - ECO steps on ``spi_sck``
+     - 7
+     - 0
+
+The first ECO on this route ran three rounds of sizing, each of which the
+rerouting of its nets took back: -0.052, -0.015 and -0.040 ns on
+``g_stage[3].u_stage.out_z[14]``, with the next endpoint at +0.06 ns. The
+same report showed ``u_pad_test_mode/p2c`` at 1.36 ns of slew against
+1.2 ns: placement's margin repair, which runs with ``scan_en`` and
+``test_mode`` free, had put a buf_16 on the pad's net with the core mux's
+select pin still on the long wire, and the ECO's repair, which ran with both
+held constant, left that net alone. The ECO now lifts the case analysis for
+its electrical repair as placement does, sizes for setup with its last
+gasp phase, and runs up to four rounds.
