@@ -91,6 +91,41 @@ for {set round 0} {$round < 4} {incr round} {
   set_dont_touch $delay_cells
   repair_timing -setup -setup_margin [expr {$round == 0 ? 0.1 : 0.2}] -skip_buffering -skip_buffer_removal
   unset_dont_touch $delay_cells
+
+  # Clock a flop that sizing left short of setup later, by a buffer at its
+  # clock pin, where the paths that it launches have 0.3 ns to give and its
+  # clock insertion stays 0.15 ns inside the limit. On run close2 sizing
+  # stopped at -0.04 ns on one CORDIC flop, clocked 0.3 ns before the flop
+  # that launches its path, with the next endpoint at +0.06 ns.
+  set skewed 0
+  set clock_limit 3.5
+  set short {}
+  foreach path [find_timing_paths -path_group adc_clk -scenes slow -sort_by_slack \
+    -group_path_count 8 -endpoint_path_count 1 -slack_max 0.05] {
+    lappend short [list [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] \
+      [get_property $path slack]]
+  }
+  foreach endpoint $short {
+    lassign $endpoint inst slack
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set clock_pin [sta_pin [$inst findITerm CLK]]
+    set launched [find_timing_paths -from $clock_pin -scenes slow -sort_by_slack]
+    set launch_slack [expr {[llength $launched] ? [get_property [lindex $launched 0] slack] : 10.0}]
+    set insertion [get_property $clock_pin arrival_max_rise]
+    puts [format "Clock skew, round %d: %s at %.3f ns of setup slack, %.3f ns of launch slack, clock at %.3f ns" \
+      $round [$inst getName] $slack $launch_slack $insertion]
+    if {$launch_slack < 0.3 || $insertion > $clock_limit - 0.15 - 0.15} {
+      continue
+    }
+    set box [$inst getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock_pin -location $location \
+      -buffer_name clkskew_${round}_$skewed -net_name clknet_skew_${round}_$skewed
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    incr skewed
+  }
   repair_timing -hold -hold_margin 0.05
   hold_clock_mux_inputs 0
   stage_done "repair, round $round" $start

@@ -78,7 +78,7 @@ proc blocked_point {x y} {
 
 # Buffer a trunk from a clock pad to a mux input: a buffer beside the pad,
 # then one every 400 um. Any buffers already on the way are removed first.
-proc buffer_trunk {mux_iterm pad_iterm spacing name} {
+proc buffer_trunk {mux_iterm pad_iterm spacing name master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set net [$mux_iterm getNet]
@@ -124,7 +124,7 @@ proc buffer_trunk {mux_iterm pad_iterm spacing name} {
     }
     set previous $along
     set next [odb::dbNet_create $block clknet_${name}_trunk_$index]
-    add_clock_buffer clkbuf_${name}_trunk_$index sg13g2_buf_16 $net $next {*}$point
+    add_clock_buffer clkbuf_${name}_trunk_$index $master $net $next {*}$point
     set net $next
     incr placed
   }
@@ -133,15 +133,19 @@ proc buffer_trunk {mux_iterm pad_iterm spacing name} {
 }
 
 # Give adc_clk its trunk, which the tree builder moved to the tree's root
-buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm p2c] 400 adc_clk
+buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm p2c] 400 adc_clk sg13g2_buf_16
 
-# Give scan_clk a trunk to each mux. Left to the pad alone, its 2 mm of wire
-# to both muxes reached 0.75 ns of slew, and the test modes' clock insertion
-# came within 0.15 ns of its 3.5 ns limit.
+# Drive the core mux from the scan_clk pad directly, and take the SPI mux's
+# branch off through small buffers. The pad sits over the north row of
+# history macros, so a trunk's first buffer lands 420 um away, below the
+# row: on run close2 a buf_16 trunk to each mux left the pad driving 0.26 pF
+# at 0.72 ns of slew, and the test modes' clock insertion came to 3.75 ns
+# (limit 3.5 ns), against 3.36 ns on run gap with the core mux on the pad.
+# The SPI branch is delayed further in the test modes' repair, so its
+# buffers only keep its wire off the pad.
 set scan_clk_pad [[$block findInst u_pad_scan_clk] findITerm p2c]
 set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
-buffer_trunk [$core_mux findITerm A1] $scan_clk_pad 400 scan_clk
-buffer_trunk [$spi_mux findITerm A1] $scan_clk_pad 400 scan_clk_spi
+buffer_trunk [$spi_mux findITerm A1] $scan_clk_pad 400 scan_clk_spi sg13g2_buf_4
 
 # Walk up the tree from a register's clock pin by a number of buffer levels
 proc tree_net_above {clock_iterm levels} {
