@@ -32,9 +32,20 @@ sizing had already brought ``gap`` to -0.02 ns, so the gain after repair was
 0.03 ns, for 78,000 um2 more cell area (2.7%). It was not taken. What is
 left between the post-tree estimate (-0.02 ns) and the detailed route
 (-0.12 ns in the ECO's extraction, capacitance x1.12) is the routed wire
-load. The ECO's sizing closes it in its first round (``gap4``: one cell
-resized, nine pins swapped), which is a small last step, not a closure
-method.
+load. On ``gap`` the ECO's sizing closed it in its first round (``gap4``:
+one cell resized, nine pins swapped).
+
+On ``close2``'s route the same path came to the ECO at -0.16 ns, and
+sizing stopped at +0.032 ns against its margin of 0.1 ns, which the rerouted
+nets then took back (three rounds ended at -0.052, -0.015 and -0.040 ns).
+The path's capture flop is clocked 0.27 ns before its launch flop (3.09
+against 3.36 ns of late latency), and the flops it launches into have 7.8 ns
+to spare. The ECO now clocks a flop that sizing leaves within 0.05 ns of
+setup later, by a buf_2 at its clock pin, where its own launch paths have
+0.3 ns to give and its clock insertion stays 0.3 ns inside the 3.5 ns limit
+(0.15 ns for the buffer and 0.15 ns for the test modes' later source). On
+the pre-ECO database this step took the path from -0.16 to -0.07 ns before
+any sizing.
 
 SPI input setup
 ---------------
@@ -102,6 +113,25 @@ first buffers, placed beside the north pad, lay over the history macro row
 and could not be legalized (``DPL-0036``), so trunk buffers now leave a
 north or south pad's side first and slide along the path into the core and
 off the macros' keep-outs.
+
+That trunk made the routed chip worse, not better. On ``close2``'s detailed
+route the test modes' latest clock insertion was 3.75 ns (3.36 ns on
+``gap``): the first buffers of both trunks landed 420 um from the pad,
+below the macro row, and the pad drove 0.26 pF at 0.72 ns of slew into
+them before three more buffer delays.
+
+.. code-block:: none
+
+     2    0.258    0.721    0.300   40.518 ^ u_pad_scan_clk/p2c (sg13g2_IOPadIn)
+     1    0.054    0.070    0.413   40.931 ^ clkbuf_scan_clk_trunk_0/X (sg13g2_buf_16)
+     1    0.067    0.046    0.131   41.062 ^ clkbuf_scan_clk_trunk_2/X (sg13g2_buf_16)
+     1    0.045    0.039    0.123   41.185 ^ clkbuf_scan_clk_trunk_3/X (sg13g2_buf_16)
+
+The placement estimate had read the same database 0.19 ns better than the
+one without trunks, so the estimate is no guide to this net. The clock tree
+stage now leaves the core mux on the pad, as it was on ``gap``, and takes
+the SPI mux's branch off through buf_4 cells, whose small input keeps the
+branch's wire off the pad.
 
 Spare tie nets read as open
 ---------------------------
