@@ -215,3 +215,57 @@ select pin still on the long wire, and the ECO's repair, which ran with both
 held constant, left that net alone. The ECO now lifts the case analysis for
 its electrical repair as placement does, sizes for setup with its last
 gasp phase, and runs up to four rounds.
+
+With the clock skew step, the ECO on the final clock tree closed in one
+round: sizing left ``g_stage[3].u_stage.out_z[14]`` at +0.022 ns, the step
+put one buf_2 at its clock pin (its launch paths had 7.83 ns to give, its
+clock arrived at 3.08 ns), and the rerouted database came out at +0.049 ns
+of setup and +0.050 ns of hold, with 41 cells new, resized or moved and 89
+nets routed again (14 minutes). No net was split by the wire ordering, and
+the ECO's SPI step had nothing to do.
+
+Test-mode clock insertion
+-------------------------
+
+With the core mux back on the ``scan_clk`` pad, the detailed route still
+measured 3.66 ns of test-mode insertion at the latest flop (3.35 ns in
+operation), against 3.36 ns on ``gap``. The pad drove 0.39 pF at 1.07 ns of
+slew (0.27 pF and 0.75 ns on ``gap``), and the mux took 0.87 ns:
+
+.. code-block:: none
+
+     4    0.386    1.073    0.351   40.569 ^ u_pad_scan_clk/p2c (sg13g2_IOPadIn)
+     2    0.081    0.270    0.872   41.441 ^ u_core.u_core_clock_mux.u_cell/X (sg13g2_mux2_2)
+
+The cause is the floorplan. The ``scan_clk`` pad sits at x = 1,377 um on
+the north edge, over the north row of history macros, which with its halo
+reaches 376 um into the core (420 um from the pad's pin). Its wire has to
+cross or round the row before any buffer can stand, and a buffer below the row (trials on the global route)
+did not shorten it. Trial ``exp6`` moved ``scan_clk`` east of the row's end
+(north pads from the west: ``vdd``, ``vss``, ``test_mode``, ``scan_en``,
+``iovdd``, ``iovss``, ``rst_n``, ``spi_cs_n``, ``scan_clk``, ``spi_sck``,
+``spi_mosi``, ``spi_miso``). On the global route, with the same placement
+flow, the test modes' latest insertion fell from 4.31 to 3.54 ns (the
+estimate reads ``gap`` at 4.14 ns against 3.36 ns routed), the pad drove
+0.21 pF instead of 0.42 pF, and the mux took 0.68 ns instead of 1.37 ns.
+That pad order needs a run from the floorplan.
+
+Sign-off of the closure run
+---------------------------
+
+The sign-off command on ``close2`` failed two items of the same path, in
+the two test modes at the fast corner:
+
+.. code-block:: none
+
+   FAIL  slack        61 of 63 items passed, 220 s
+     fail hold/shift/fast_1p32V_m40C: -0.003332 ns (at least 0), spi_mosi to
+       u_core.u_spi_regs.u_frame.read_frame$_DFFE_PN0P_/D; 2 of 15048 endpoints miss
+     fail hold/capture/fast_1p32V_m40C: -0.003332 ns (at least 0), spi_mosi to ...
+
+The capture clock of that path runs from the ``scan_clk`` pad, which drives
+294 fF at the fast corner, through the SPI branch's first buf_4 (0.387 ns)
+and the test modes' SPI delay chain. The post-tree repair had given the
+path 0.05 ns of hold against the placement estimate of that clock, and the
+routed pad net took 0.053 ns of it. The ECO times the functional mode only
+and does not see it. Its cause is the same pad position as above.
