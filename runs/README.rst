@@ -217,6 +217,17 @@ detailed placement, standard cells and macros.
      - not run
      -
 
+   * - close2
+     - 7fa41e6
+     - ``make signoff --record`` in a fresh clone, restarted from the clock tree and the ECO (sign-off at 969ee69)
+     - sign-off: 28 checks passed, slack failed (test-mode hold)
+     - +0.049 (sign-off)
+     - 0
+     - +0.050 in operation, -0.003 in shift and capture
+     - 0
+     - 0 counted (726 Pad.fR in I/O cells)
+     - 2,927,508
+
 Records
 -------
 

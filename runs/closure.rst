@@ -253,8 +253,13 @@ That pad order needs a run from the floorplan.
 Sign-off of the closure run
 ---------------------------
 
-The sign-off command on ``close2`` failed two items of the same path, in
-the two test modes at the fast corner:
+The sign-off command on ``close2`` (commit 969ee69, about 87 minutes) ended
+``SIGNOFF FAIL das_demod (not signed off): 28 passed; failed: slack``.
+Setup is +0.049 ns at the slow corner, hold +0.050 ns in operation, IR drop
+0.57% at 110.7 mW, DRC 0 markers counted (the 726 Pad.fR markers inside
+the I/O cells), LVS 25 of 25, and electrical, parasitics, clocks (port skew
+0.33 ns), rebuilt views and goals pass. It failed two items of the same
+path, in the two test modes at the fast corner:
 
 .. code-block:: none
 
