@@ -155,3 +155,31 @@ figures differ from those on the sign-off parasitics by less than 0.1 ns.
 
 ``make final-check-faults`` builds each bad input of the table from the final
 database or GDS and passes only if every check ends with its FAIL line.
+
+Results of the closure run
+--------------------------
+
+On run ``close2`` (``make signoff`` at commit 969ee69) the simulations on
+the final netlist and the own layout checks gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, four chains at 25 MHz
+     - pass, 1,898 cycles through chains of 1,810, 1,810, 1,809 and 1,809 flops
+   * - BIST over SPI with the kit's SRAM models
+     - pass, ``BIST_FAIL`` 0 within 10,497 cycles
+   * - BIST with the faulty SRAM model
+     - reports ``BIST_FAIL`` 0x300, the two phase macros that use the faulty model, as expected
+   * - four-state reset
+     - pass, no control output unknown or floating after reset
+   * - floorplan and scan check on the final database
+     - pass, no signal or clock wire above Metal5
+   * - clock insertion
+     - fail in shift and capture at the slow corner, ``scan_clk`` 3.630 ns against 3.5 ns; 3.348 ns for ``adc_clk`` in operation
+   * - decap and spare cells
+     - pass, 5.45% decap, every cell within 143.2 um of one of 128 spare groups
+   * - TM2.bR
+     - pass, no pair of lines closer than 5 um

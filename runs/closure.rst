@@ -274,3 +274,23 @@ and the test modes' SPI delay chain. The post-tree repair had given the
 path 0.05 ns of hold against the placement estimate of that clock, and the
 routed pad net took 0.053 ns of it. The ECO times the functional mode only
 and does not see it. Its cause is the same pad position as above.
+
+Own checks of the closure run
+-----------------------------
+
+After the sign-off command, ``make signoff`` ran the netlist simulations and
+the own checks on ``close2``'s final netlist and layout. Scan shift through
+the four chains, BIST with the kit's models and with the faulty one, the
+four-state reset, the floorplan and scan check, decap (5.45%), spare reach
+(143.2 um, 128 groups) and TM2.bR pass. The clock insertion check fails in
+the test modes:
+
+.. code-block:: none
+
+   Clock shift slow scan_clk: 7248 sinks, late insertion delay 2.942 to 3.630 ns from the pad,
+     latest at u_core.u_cordic.g_stage[2].u_stage.out_x[6]$_DFF_PN0_/CLK (limit 3.50 ns)
+   CLOCK INSERTION FAIL: shift slow scan_clk 3.630 ns; capture slow scan_clk 3.630 ns
+
+``adc_clk`` in operation reaches 3.348 ns. Both misses of the run, this one
+and the test-mode hold on ``spi_mosi``, come from the ``scan_clk`` pad's
+position, and the pad order of trial ``exp6`` is the next run's change.

@@ -11,12 +11,12 @@ bytes per position: the unwrapped phase and a quality byte. Ten SRAM macros
 hold the previous pulse's samples and the phase accumulators, and a 55-pad ring
 surrounds the core.
 
-![Routed chip, run gap](runs/routed.png)
+![Routed chip, run close2](runs/routed.png)
 
-Routed chip (run `gap`): history macros in the north and south rows, phase
-macros in the east column, the logic band between them with the channelizer
-next to the ADC pads in the west and the unwrap and framer between the phase
-macros next to the output pads in the east.
+Routed chip (run `close2`): history macros in the north and south rows,
+phase macros in the east column, the logic band between them with the
+channelizer next to the ADC pads in the west and the unwrap and framer
+between the phase macros next to the output pads in the east.
 
 ## Status
 
@@ -25,52 +25,50 @@ testbench have not changed since, coverage is 100% of lines and 99.4% of
 branches, and CI runs coverage. Later RTL changes need a reason from a
 report, a review or a failing test.
 
-`make signoff` ran from a clean checkout (run `rel1`, `runs/release.rst`):
-every function, logic and timing target passed in every mode at the slow,
-typical and fast corners, with LVS, IR drop and antennas clean. The flow at
-the head of `main` adds the finished fill, the history macros spaced apart
-and an ECO that repeats until the rerouted database meets timing. Its last
-full sign-off is run `gap` (DRC, LVS, IR, electrical and parasitics pass;
-its one-round ECO missed timing), and on run `gap4`, the head's ECO on
-`gap`'s detailed route, the sign-off command's timing group and the own
-layout checks pass. No single run has given SIGNOFF PASS: the head's flow
-still needs one full `make signoff`. `signoff/pending` is empty: the
-locked limits no longer hold a routing limit (it counted the bond-pad ports
-on TopMetal2), and the own floorplan check measures signal routing on Metal1
-to Metal5.
+The closure run `close2` is `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone at eight flow threads, restarted from the clock tree and the ECO as
+their scripts changed; its sign-off ran at commit 969ee69, whose flow is the
+head's (`runs/closure.rst`). The sign-off command passed every check but
+one: hold in the two test modes at the fast corner misses by 3 ps on
+`spi_mosi` into the SPI frame register (2 endpoints). The project's own
+check of clock insertion also fails in the test modes (3.63 ns against
+3.5 ns at the slow corner). Both come from the `scan_clk` pad, which sits over the north row
+of history macros and drives its long wire unbuffered. A pad order with
+`scan_clk` east of that row cut the estimated test-mode insertion from
+4.31 to 3.54 ns on the global route (trial `exp6`); it needs a run from the
+floorplan. `signoff/pending` is empty.
 
 ## Targets
 
-Figures come from run `rel1` (`make signoff` in a clean checkout, RTL
-7fa41e6, flow of commit 596cf69) judged by `signoff`, unless the row names
-another run.
+Figures come from run `close2` (commit 969ee69) judged by `signoff` and by
+the own checks of `make signoff`, unless the row names another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.048 ns; `gap4` +0.030 ns (CORDIC) | met |
-| hold, fast corner | 50 ps uncertainty | +0.066 ns in operation, +0.008 ns in shift and capture; `gap4` +0.050 ns in every mode | met |
-| SPI SCK | 25 MHz asynchronous, 16 ns in, 20 ns out | spi_sck setup +0.47 ns (slow), hold +0.16 ns (fast) | met |
-| ADC input and host output budgets | 4.5 ns in, 4.0 ns out | host outputs: setup +2.46 ns, hold +0.22 ns at the fast corner | met |
-| clock insertion delay from the pad | at most 3.5 ns | 3.26 ns latest (func, slow), 3.20 ns (test modes); `gap4` 3.36 ns (test modes, slow) | met |
-| scan shift | 25 MHz, chains balanced | four chains of 1,810/1,810/1,809/1,809 flops, shifted on the final netlist; port skew in the test modes 0.63 ns (limit 1.2) | met |
+| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.049 ns (CORDIC, after one clock skew buffer in the ECO) | met |
+| hold, fast corner | 50 ps uncertainty | +0.050 ns in operation; -0.003 ns in shift and capture on `spi_mosi` (2 endpoints) | not met in the test modes |
+| SPI SCK | 25 MHz asynchronous, 16 ns in, 20 ns out | spi_sck setup +0.95 ns (slow, ECO extraction), spi_miso output slack 11.6 ns | met |
+| ADC input and host output budgets | 4.5 ns in, 4.0 ns out | host outputs: setup +2.50 ns (slow), hold +0.11 ns (fast), the flow's clock report after the ECO; every port budget passes in sign-off | met |
+| clock insertion delay from the pad | at most 3.5 ns | 3.35 ns latest in operation (slow); 3.63 ns in shift and capture (slow), own check | not met in the test modes |
+| scan shift | 25 MHz, chains balanced | four chains of 1,810/1,810/1,809/1,809 flops, shifted at 25 MHz on the final netlist; port skew 0.33 ns (limit 1.2) | met |
 | latency, last sample to first byte | fixed, at most 47 cycles | 43 cycles, spread 0 (RTL and both netlists) | met |
 | position rate | one position every 8 cycles | 8 cycles | met |
-| core outline | about 1.3:1 at 53% | 2,682.24 x 2,063.88 um (1.30:1), 52.7% | met |
+| core outline | about 1.3:1 at 53% | 2,682.24 x 2,063.88 um (1.30:1), 52.7% at RTL freeze (`rel1`); 53% design area after the ECO | met |
 | die area | at most 9,550,000 um2 (the outline of the RTL freeze) | 3,413 x 2,796 um = 9,542,748 um2 | met |
-| static IR drop | 1.6% at the workload's power | 0.55% (110 mW workload) | met |
-| decap | at least 5% of standard-cell area | 5.44% (68,991 um2) | met |
-| spare cells | within 150 um of every cell | 141.9 um worst, 130 groups | met |
+| static IR drop | 1.6% at the workload's power | 0.57% (6.9 mV) at 110.7 mW | met |
+| decap | at least 5% of standard-cell area | 5.45% (69,677 um2) | met |
+| spare cells | within 150 um of every cell | 143.2 um worst, 128 groups | met |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | no pair closer | met |
-| signal routing | Metal1 to Metal5 (own check: `scripts/check_floorplan.tcl` on the final database, failing on a copy with a TopMetal1 wire in `make final-check-faults`) | no signal or clock wire above Metal5 (`rel2`: 0 of 84,488 routed nets); the 35 ports are bond pads on TopMetal2 | met (own check) |
-| GDS | DRC and LVS clean, no antenna violations, density | run `gap`: DRC 0 markers, LVS 25 of 25, antennas and density pass (`rel1`: 2 markers of a fill draft) | met in `gap` |
-| SRAM pin slew and load | Liberty limits | one address input at 0.643 ns against 0.595 ns; `gap` and `gap4` within every limit | met at the head |
-| size | about 31,000 cells | 73,797 logic cells | not met; see below |
+| signal routing | Metal1 to Metal5 (own check: `scripts/check_floorplan.tcl` on the final database, failing on a copy with a TopMetal1 wire in `make final-check-faults`) | no signal or clock wire above Metal5 (floorplan and scan check on the final database passed); the 35 ports are bond pads on TopMetal2 | met (own check) |
+| GDS | DRC and LVS clean, no antenna violations, density | DRC 0 markers counted (726 Pad.fR inside the I/O cells, see below); LVS 25 of 25; antennas pass | met |
+| SRAM pin slew and load | Liberty limits | within every limit (sign-off electrical, 28 of 28 items) | met |
+| size | about 31,000 cells | 73,797 logic cells (`rel1`); the sign-off size check passes at its limit of 93,000 | not met: the plan's unit estimates were about half of what the units need at 100 MHz (`runs/synthesis.rst`) |
 
 ## Pad exit markers
 
 The kit's main DRC deck reports 726 markers of its recommended rule Pad.fR,
 "Min. recommended Metal(n), TopMetal1, TopMetal2 exit length" of 7.00 um
-(SG13G2 Layout Rules, section 6.9), on run `gap`'s GDS. Every marker lies
+(SG13G2 Layout Rules, section 6.9), on the GDS of runs `gap` and `close2`. Every marker lies
 inside an I/O cell, 3 to 7 um from the edge where the kit's bond pad abuts
 it, because the cell's pad pin is only 3 um deep there. The bond pads sit at
 the kit's own offset, and clips of the six pad cells with that bond pad give
