@@ -137,7 +137,7 @@ of ``adc_clk`` (100 MHz), which you route from the ADC's forwarded clock
 output. They may change from 0 to 4.5 ns after a rising edge at the pins and
 must then hold until the next rising edge, so the chip needs 5.5 ns of setup
 and 0 ns of hold at its pins. The ADC inputs met this budget in the sign-off
-of run rel1.
+of run close2.
 
 The number code is selectable. After reset the chip reads ``adc_data`` as
 two's complement. Set ``CONTROL.offset_binary`` (bit 1) for an ADC that gives
@@ -500,11 +500,10 @@ A layout engineer makes the change in these steps:
 Layout figures
 --------------
 
-These figures come from layout runs on the RTL of the freeze. Run rel1 is
-``make signoff`` in a clean checkout. Run gap4 is the ECO of the current flow
-on the detailed route of run gap, followed by the timing group of the sign-off
-command and the own layout checks. The final sign-off run of the current flow
-will replace them.
+These figures come from run close2, ``make signoff`` of the current flow
+in a clean checkout on the RTL of the freeze. That run is not signed off:
+hold in the test modes and the test modes' clock insertion miss their limits,
+as the table shows, and a later run will replace these figures.
 
 .. list-table::
    :header-rows: 1
@@ -512,26 +511,29 @@ will replace them.
    * - figure
      - value
      - limit
-   * - host outputs into 10 pF, setup and hold margin at the fast corner
-     - setup +2.46 ns, hold +0.22 ns (run rel1)
+   * - host outputs into 10 pF, setup and hold margin
+     - setup +2.50 ns at the slow corner, hold +0.11 ns at the fast corner (the flow's clock report after the ECO)
      - 0 ns
-   * - clock insertion from the pad, latest, operation at the slow corner
-     - 3.26 ns (run rel1)
+   * - clock insertion from the ``adc_clk`` pad, latest, operation at the slow corner
+     - 3.35 ns
      - 3.5 ns
-   * - clock insertion from the ``scan_clk`` pad, test modes
-     - 3.20 ns (run rel1), 3.36 ns at the slow corner (run gap4)
+   * - clock insertion from the ``scan_clk`` pad, test modes at the slow corner
+     - 3.63 ns (not met)
      - 3.5 ns
    * - worst hold margin inside the chip
-     - +0.050 ns in every mode (run gap4)
+     - +0.050 ns in operation; -0.003 ns in the test modes from ``spi_mosi`` (not met)
+     - 0 ns
+   * - worst setup margin, operation at the slow corner
+     - +0.049 ns
      - 0 ns
    * - static IR drop of the core supply
-     - 0.55% at 110 mW of workload power (run rel1)
+     - 0.57% at 110.7 mW of workload power
      - 1.6%
    * - scan chain lengths
-     - chains 0 and 1 with 1,810 flops, chains 2 and 3 with 1,809 (run rel1)
+     - chains 0 and 1 with 1,810 flops, chains 2 and 3 with 1,809
      - balanced
    * - spare groups in the committed spare list
-     - 128 (run gap)
+     - 128, every cell within 143.2 um of one
      - every cell within 150 um of a group
 
 Hand-off views
