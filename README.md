@@ -32,8 +32,8 @@ head's (`runs/closure.rst`). The sign-off command passed every check but
 one: hold in the two test modes at the fast corner misses by 3 ps on
 `spi_mosi` into the SPI frame register (2 endpoints). The project's own
 check of clock insertion also fails in the test modes (3.63 ns against
-3.5 ns at the slow corner). Both come from the `scan_clk` pad, which sits over the north row
-of history macros and drives its long wire unbuffered. A pad order with
+3.5 ns at the slow corner). Both come from the `scan_clk` pad, which sits
+over the north row of history macros and drives its long wire unbuffered. A pad order with
 `scan_clk` east of that row cut the estimated test-mode insertion from
 4.31 to 3.54 ns on the global route (trial `exp6`); it needs a run from the
 floorplan. `signoff/pending` is empty.
@@ -62,7 +62,7 @@ the own checks of `make signoff`, unless the row names another run.
 | signal routing | Metal1 to Metal5 (own check: `scripts/check_floorplan.tcl` on the final database, failing on a copy with a TopMetal1 wire in `make final-check-faults`) | no signal or clock wire above Metal5 (floorplan and scan check on the final database passed); the 35 ports are bond pads on TopMetal2 | met (own check) |
 | GDS | DRC and LVS clean, no antenna violations, density | DRC 0 markers counted (726 Pad.fR inside the I/O cells, see below); LVS 25 of 25; antennas pass | met |
 | SRAM pin slew and load | Liberty limits | within every limit (sign-off electrical, 28 of 28 items) | met |
-| size | about 31,000 cells | 73,797 logic cells (`rel1`); the sign-off size check passes at its limit of 93,000 | not met: the plan's unit estimates were about half of what the units need at 100 MHz (`runs/synthesis.rst`) |
+| size | about 31,000 cells | 73,797 logic cells; the sign-off size check passes at its limit of 93,000 | not met: the plan's unit estimates were about half of what the units need at 100 MHz (`runs/synthesis.rst`) |
 
 ## Pad exit markers
 
