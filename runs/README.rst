@@ -228,6 +228,17 @@ detailed placement, standard cells and macros.
      - 0 counted (726 Pad.fR in I/O cells)
      - 2,927,508
 
+   * - exp7
+     - 7fa41e6
+     - flow of 6188a22 with scan_clk east of the north macro row
+     - ECO (stopped in round 2: RSZ-0074)
+     - -0.001 (ECO round 1)
+     -
+     - +0.051 in operation (ECO round 1)
+     - 0
+     - not run
+     -
+
 Records
 -------
 

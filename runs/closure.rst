@@ -294,3 +294,28 @@ the test modes:
 ``adc_clk`` in operation reaches 3.348 ns. Both misses of the run, this one
 and the test-mode hold on ``spi_mosi``, come from the ``scan_clk`` pad's
 position, and the pad order of trial ``exp6`` is the next run's change.
+
+Trial of the pad order (exp7)
+-----------------------------
+
+Trial ``exp7`` ran the flow of commit 6188a22 with the pad order above, in a
+clone of its own at eight threads, through the ECO. On its detailed route
+(the ECO's first extraction) the test modes' latest clock insertion came to
+3.32 ns (3.66 ns on ``close2``), but ``adc_clk`` in operation rose to
+3.58 ns (3.35 ns on ``close2``), latest at a channelizer flop, with a fifth
+buffer on the ``adc_clk`` trunk (1,617 um against 1,589 um). The pad order
+alone therefore moves the miss from the test modes to operation; the place
+of the core clock mux, which the tree builder sets, has to be fixed with it.
+
+The trial's ECO stopped in its third round:
+
+.. code-block:: none
+
+   ECO round 1: worst setup -0.001 ns, worst hold 0.051 ns on the rerouted database
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_222348_/Y' and
+     net '_136141_' at grid (2034000, 1465200): found route to 1 pins, expected 2
+
+The electrical repair read the incremental global route of a net that the
+round had left with a guide to one pin only. The ECO must survive that (for
+example by routing such nets again before the repair) before it runs more
+than two rounds. Neither is done in this flow yet.
