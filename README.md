@@ -33,10 +33,12 @@ one: hold in the two test modes at the fast corner misses by 3 ps on
 `spi_mosi` into the SPI frame register (2 endpoints). The project's own
 check of clock insertion also fails in the test modes (3.63 ns against
 3.5 ns at the slow corner). Both come from the `scan_clk` pad, which sits
-over the north row of history macros and drives its long wire unbuffered. A pad order with
-`scan_clk` east of that row cut the estimated test-mode insertion from
-4.31 to 3.54 ns on the global route (trial `exp6`); it needs a run from the
-floorplan. `signoff/pending` is empty.
+over the north row of history macros and drives its long wire unbuffered.
+A pad order with `scan_clk` east of that row cut the test-mode insertion to
+3.32 ns on a detailed route (trial `exp7`), but raised `adc_clk`'s to 3.58 ns, so the
+core clock mux's place has to be fixed with it; that trial's ECO also
+stopped on a global-route fault in its third round (`runs/closure.rst`).
+`signoff/pending` is empty.
 
 ## Targets
 
