@@ -61,8 +61,8 @@ and the ring position is given in parentheses.
      - 12
      - 12 (33)
      - 11 (32)
+     - 8 (29)
      - 7 (28)
-     - 6 (27)
    * - west
      - 22
      - 7 (40), 18 (51)

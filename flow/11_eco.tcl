@@ -3,7 +3,6 @@
 source [file join [file dirname [info script]] load.tcl]
 source $project_dir/flow/corners.tcl
 source $project_dir/flow/spares.tcl
-source $project_dir/flow/wire_paths.tcl
 source $project_dir/flow/clock_tree.tcl
 set start [clock seconds]
 load_corners $stage_dir/11_droute.odb {slow fast}
@@ -77,6 +76,12 @@ for {set round 0} {$round < 4} {incr round} {
   # that hold the test modes' hold delay.
   global_route -start_incremental
 
+  # A later round that stops in its repairs leaves the database of the round
+  # before it, written and extracted, as the ECO's result. On trial exp7 the
+  # third round stopped in repair_design on one net's incremental global
+  # route (RSZ-0074, a route to 1 of its 2 pins).
+  if {[catch {
+
   # Lift the case analysis on scan_en and test_mode for the electrical
   # repair, as placement does: held constant, their nets are not repaired,
   # and on run close2 the test_mode pad drove 1.36 ns of slew (limit 1.2 ns)
@@ -128,6 +133,16 @@ for {set round 0} {$round < 4} {incr round} {
   }
   repair_timing -hold -hold_margin 0.05
   hold_clock_mux_inputs 0
+
+  } message]} {
+    if {$round == 0} {
+      error "ECO round 0 stopped in repair: $message"
+    }
+    puts "ECO round $round stopped in repair: $message"
+    puts "ECO: the database of round [expr {$round - 1}] stands, with its extraction [file tail $spef_prefix]"
+    set stopped_round $round
+    break
+  }
   stage_done "repair, round $round" $start
 
   # Legalize the new and resized cells around the others, which stay put,
@@ -206,18 +221,10 @@ exec openroad -no_init -exit $project_dir/flow/routed_report.tcl >@ stdout 2>@ s
 set split [exec python3 $project_dir/flow/split_nets.py ${spef_prefix}_slow.spef 2>@ stderr]
 puts "After the ECO: [llength $split] nets with a split extraction [lrange $split 0 9]"
 
-# Write the paths of a split net again in reverse order. The extraction
-# orders each wire's paths first, and on runs rel1 and rel2 that ordering
-# dropped the link at a Metal2 junction of three spare tie nets, whose wires
-# are whole: the extraction read each as two pieces, an open. Routing them
-# again gave the same wires. The same shapes in reverse order are read whole.
-set split [wires_split_by_ordering $stage_dir/11_eco.odb]
-if {[llength $split]} {
-  foreach name $split {
-    reverse_wire_paths [$block findNet $name]
-  }
-  write_db $stage_dir/11_eco.odb
-  set split [wires_split_by_ordering $stage_dir/11_eco.odb]
-  puts "After reordering: [llength $split] nets split by wire ordering [lrange $split 0 9]"
+# Write the paths of a split net again in reverse order, in a session of its
+# own on the written database, which a stopped round leaves behind in this one
+exec openroad -no_init -exit $project_dir/flow/11_reorder.tcl >@ stdout 2>@ stderr
+if {[info exists stopped_round]} {
+  puts "ECO: round $stopped_round stopped; the result is round [expr {$stopped_round - 1}]'s"
 }
 stage_done "ECO" $start

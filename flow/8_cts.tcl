@@ -77,7 +77,11 @@ proc blocked_point {x y} {
 }
 
 # Buffer a trunk from a clock pad to a mux input: a buffer beside the pad,
-# then one every 400 um. Any buffers already on the way are removed first.
+# then one every 400 um, none within half a spacing of the mux. Any buffers
+# already on the way are removed first. On trial exp7 the mux landed 1,617 um
+# from the adc_clk pad, and a fifth buf_16 at 1,600 um, 17 um from the mux,
+# added a stage: adc_clk's clock insertion rose from 3.35 ns (close2, 1,589 um,
+# four buffers) to 3.58 ns (limit 3.5 ns).
 proc buffer_trunk {mux_iterm pad_iterm spacing name master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -119,7 +123,7 @@ proc buffer_trunk {mux_iterm pad_iterm spacing name master} {
       set along [expr {$along + 5 * $dbu}]
       set point [trunk_point $x0 $y0 $x1 $y1 $along $vertical_first]
     }
-    if {$previous >= 0 && $along - $previous < 50 * $dbu} {
+    if {$previous >= 0 && ($along - $previous < 50 * $dbu || $length - $along < $spacing * $dbu / 2)} {
       continue
     }
     set previous $along
@@ -136,13 +140,14 @@ proc buffer_trunk {mux_iterm pad_iterm spacing name master} {
 buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm p2c] 400 adc_clk sg13g2_buf_16
 
 # Drive the core mux from the scan_clk pad directly, and take the SPI mux's
-# branch off through small buffers. The pad sits over the north row of
-# history macros, so a trunk's first buffer lands 420 um away, below the
-# row: on run close2 a buf_16 trunk to each mux left the pad driving 0.26 pF
-# at 0.72 ns of slew, and the test modes' clock insertion came to 3.75 ns
-# (limit 3.5 ns), against 3.36 ns on run gap with the core mux on the pad.
-# The SPI branch is delayed further in the test modes' repair, so its
-# buffers only keep its wire off the pad.
+# branch off through small buffers. The scan_clk pad sits east of the north
+# row of history macros: over the row (runs up to close2) the pad drove
+# 0.39 pF at 1.07 ns of slew, since no buffer could stand within 420 um of it,
+# and the test modes' clock insertion came to 3.63 ns (limit 3.5 ns); with
+# the pad east of the row, trial exp7 gave 3.32 ns at detailed route. On
+# run close2 a buf_16 trunk to each mux, with the pad over the row, gave
+# 3.75 ns. The SPI branch is delayed further in the test modes' repair, so
+# its buffers only keep its wire off the pad.
 set scan_clk_pad [[$block findInst u_pad_scan_clk] findITerm p2c]
 set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
 buffer_trunk [$spi_mux findITerm A1] $scan_clk_pad 400 scan_clk_spi sg13g2_buf_4

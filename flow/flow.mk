@@ -105,7 +105,7 @@ $(FLOW_STAGES)/11_droute.odb: $(FLOW_STAGES)/10_groute.odb flow/11_droute.tcl
 	$(call flow_stage,11_droute)
 	$(call clock_reports,11_droute)
 
-$(FLOW_STAGES)/11_eco.odb: $(FLOW_STAGES)/11_droute.odb flow/11_eco.tcl flow/extract.tcl flow/routed_report.tcl flow/split_nets.py flow/spares.tcl \
+$(FLOW_STAGES)/11_eco.odb: $(FLOW_STAGES)/11_droute.odb flow/11_eco.tcl flow/11_reorder.tcl flow/extract.tcl flow/routed_report.tcl flow/split_nets.py flow/spares.tcl \
   flow/wire_paths.tcl flow/split_wires.py \
   flow/clock_tree.tcl flow/corners.tcl
 	$(call flow_stage,11_eco)

@@ -57,8 +57,8 @@ set pad_order(east) {
   iovss_east0 out_valid out_frame out_data4 out_data5 out_data6 out_data7
 }
 set pad_order(north) {
-  vdd_north0 vss_north0 test_mode scan_en scan_clk iovdd_north0
-  iovss_north0 rst_n spi_sck spi_cs_n spi_mosi spi_miso
+  vdd_north0 vss_north0 test_mode scan_en iovdd_north0 iovss_north0
+  rst_n spi_cs_n scan_clk spi_sck spi_mosi spi_miso
 }
 set pad_order(south) {
   vdd_south0 vss_south0 iovdd_south0 iovss_south0 vdd_south1 vss_south1
