@@ -101,12 +101,15 @@ for {set round 0} {$round < 4} {incr round} {
   # clock pin, where the paths that it launches have 0.3 ns to give and its
   # clock insertion stays 0.15 ns inside the limit. On run close2 sizing
   # stopped at -0.04 ns on one CORDIC flop, clocked 0.3 ns before the flop
-  # that launches its path, with the next endpoint at +0.06 ns.
+  # that launches its path, with the next endpoint at +0.06 ns. Short means
+  # under 0.2 ns after sizing: on trial exp7 the rerouted nets of the resized
+  # cells took 0.14 and 0.15 ns from the sized endpoint in two rounds (+0.100
+  # to -0.042 ns, +0.151 to -0.001 ns).
   set skewed 0
   set clock_limit 3.5
   set short {}
   foreach path [find_timing_paths -path_group adc_clk -scenes slow -sort_by_slack \
-    -group_path_count 8 -endpoint_path_count 1 -slack_max 0.05] {
+    -group_path_count 8 -endpoint_path_count 1 -slack_max 0.2] {
     lappend short [list [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] \
       [get_property $path slack]]
   }
