@@ -137,7 +137,7 @@ of ``adc_clk`` (100 MHz), which you route from the ADC's forwarded clock
 output. They may change from 0 to 4.5 ns after a rising edge at the pins and
 must then hold until the next rising edge, so the chip needs 5.5 ns of setup
 and 0 ns of hold at its pins. The ADC inputs met this budget in the sign-off
-of run close2.
+of run close3.
 
 The number code is selectable. After reset the chip reads ``adc_data`` as
 two's complement. Set ``CONTROL.offset_binary`` (bit 1) for an ADC that gives
@@ -500,10 +500,9 @@ A layout engineer makes the change in these steps:
 Layout figures
 --------------
 
-These figures come from run close2, ``make signoff`` of the current flow
-in a clean checkout on the RTL of the freeze. That run is not signed off:
-hold in the test modes and the test modes' clock insertion miss their limits,
-as the table shows, and a later run will replace these figures.
+These figures come from run close3, ``make signoff`` of the current flow
+in a clean checkout on the RTL of the freeze, which the sign-off command
+passed (SIGNOFF PASS, sign-off at commit b0720f8).
 
 .. list-table::
    :header-rows: 1
@@ -512,28 +511,28 @@ as the table shows, and a later run will replace these figures.
      - value
      - limit
    * - host outputs into 10 pF, setup and hold margin
-     - setup +2.50 ns at the slow corner, hold +0.11 ns at the fast corner (the flow's clock report after the ECO)
+     - setup +2.67 ns at the slow corner, hold +0.12 ns at the fast corner (the flow's clock report after the ECO)
      - 0 ns
    * - clock insertion from the ``adc_clk`` pad, latest, operation at the slow corner
-     - 3.35 ns
+     - 3.48 ns
      - 3.5 ns
    * - clock insertion from the ``scan_clk`` pad, test modes at the slow corner
-     - 3.63 ns (not met)
+     - 3.27 ns
      - 3.5 ns
    * - worst hold margin inside the chip
-     - +0.050 ns in operation; -0.003 ns in the test modes from ``spi_mosi`` (not met)
+     - +0.050 ns at the fast corner, in operation and in the test modes
      - 0 ns
    * - worst setup margin, operation at the slow corner
-     - +0.049 ns
+     - +0.113 ns
      - 0 ns
    * - static IR drop of the core supply
-     - 0.57% at 110.7 mW of workload power
+     - 0.54% (6.5 mV) at 110.0 mW of workload power
      - 1.6%
    * - scan chain lengths
      - chains 0 and 1 with 1,810 flops, chains 2 and 3 with 1,809
      - balanced
    * - spare groups in the committed spare list
-     - 128, every cell within 143.2 um of one
+     - 128, every cell within 142.9 um of one
      - every cell within 150 um of a group
 
 Hand-off views
@@ -575,6 +574,8 @@ lower-left corner, as in DEF) and orientation.
 
 The GDS with seal ring and fill is ``build/flow/VARIANT/final.gds``, and the
 scan chains in order are in ``build/flow/VARIANT/reports/scan_chains.txt``.
-The extraction rules hold one model for every corner, so the three SPEF
-files carry the same wire parasitics. The sign-off command's own corner
+The kit's extraction rules hold one nominal model, so the slow and fast
+SPEF files scale its capacitance by 1.12 and 0.88 (``flow/extract.tcl``),
+the factors that the sign-off command states for those corners; resistance
+is the same in all three. The sign-off command's own corner
 parasitics are in its run folder (``parasitics/``).

@@ -87,8 +87,12 @@ Mutants
 The sign-off command draws mutants from the RTL and runs every test on each.
 Its last run (``signoff run ... --only lock,design,bench,mutants`` at commit
 06598af) caught 28 of 30 mutants over all modules and 17 of 20 in control
-logic. Each survivor was built by hand and run through all twelve runs, and
-none can be told from the design at the pins in specified operation:
+logic, and the sign-off of run ``close3`` gave the same counts, with five
+survivors that the table names (the mixer's ``partial_low[2]``,
+``pulse_copy_prev``, the ``rec_pos`` increment's constant, ``write_event``
+for ``cfg_wdata`` and ``~restart``). Each survivor was built by hand and run
+through all twelve runs, and none can be told from the design at the pins in
+specified operation:
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +163,9 @@ database or GDS and passes only if every check ends with its FAIL line.
 Results of the closure run
 --------------------------
 
-On run ``close2`` (``make signoff`` at commit 969ee69) the simulations on
-the final netlist and the own layout checks gave:
+On run ``close3`` (``make signoff`` in a fresh clone, sign-off at commit
+b0720f8) the simulations on the final netlist and the own layout checks
+gave:
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +183,8 @@ the final netlist and the own layout checks gave:
    * - floorplan and scan check on the final database
      - pass, no signal or clock wire above Metal5
    * - clock insertion
-     - fail in shift and capture at the slow corner, ``scan_clk`` 3.630 ns against 3.5 ns; 3.348 ns for ``adc_clk`` in operation
+     - pass in all nine modes and corners: latest 3.477 ns for ``adc_clk`` in operation and 3.274 ns for ``scan_clk`` in shift and capture, both at the slow corner (limit 3.5 ns)
    * - decap and spare cells
-     - pass, 5.45% decap, every cell within 143.2 um of one of 128 spare groups
+     - pass, 5.45% decap (69,600 um2), every cell within 142.9 um of one of 128 spare groups
    * - TM2.bR
      - pass, no pair of lines closer than 5 um

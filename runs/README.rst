@@ -238,6 +238,26 @@ detailed placement, standard cells and macros.
      - 0
      - not run
      -
+   * - exp8
+     - 7fa41e6
+     - the ECO of 99922df on exp7's detailed route, four threads
+     - ECO (one round)
+     - +0.054 (ECO)
+     -
+     - +0.051 in operation (ECO)
+     - 0
+     - not run
+     -
+   * - close3
+     - 7fa41e6
+     - ``make signoff --record`` in a fresh clone of a487ce2, moved to 99922df before the ECO and to b0720f8 before sign-off
+     - SIGNOFF PASS, 29 checks; own checks pass
+     - +0.113 (sign-off)
+     - 0
+     - +0.050 (sign-off, every mode)
+     - 0
+     - 0 counted (726 Pad.fR in I/O cells)
+     - 2,927,187
 
 Records
 -------
@@ -255,5 +275,8 @@ Records
 * ``release.rst``: ``make signoff`` from a clean checkout (runs ``rel1``,
   ``rel2``) and the sign-off of the head's flow (run ``gap``).
 * ``closure.rst``: the causes that the ECO had been closing, the trials
-  ``exp1`` to ``exp4``, and the closure run ``close2``.
+  ``exp1`` to ``exp8``, the closure run ``close2`` and the signed-off run
+  ``close3``.
 * ``pad_rules.rst``: the Pad.fR markers at the bond pads.
+* ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not
+  run or not checked.

@@ -3,8 +3,9 @@ Closure of the head's flow
 
 The frozen design (RTL 7fa41e6) had met every sign-off item, but never in
 one run. This record follows the causes that the ECO had been closing, the
-trials that settled them, and the closure run ``close2``: ``make signoff``
-in a fresh clone at eight threads, with ``--record``.
+trials that settled them, the closure run ``close2`` (``make signoff`` in a
+fresh clone at eight threads, with ``--record``), which missed test-mode hold
+by 3 ps, and the run ``close3`` that the sign-off command passed.
 
 CORDIC setup
 ------------
@@ -316,6 +317,116 @@ The trial's ECO stopped in its third round:
      net '_136141_' at grid (2034000, 1465200): found route to 1 pins, expected 2
 
 The electrical repair read the incremental global route of a net that the
-round had left with a guide to one pin only. The ECO must survive that (for
-example by routing such nets again before the repair) before it runs more
-than two rounds. Neither is done in this flow yet.
+round had left with a guide to one pin only.
+
+Changes after exp7
+------------------
+
+Three changes to the flow (commits a487ce2 and 99922df) answer the trial:
+
+* ``buffer_trunk`` in the clock tree stage drops a trunk buffer that would
+  stand within half a spacing (200 um) of its mux. The core clock mux, which
+  the tree builder moves to the tree's root, then gets four ``adc_clk``
+  trunk buffers, as on ``close2``, wherever it lands.
+* The pad order of ``exp6`` and ``exp7`` stands.
+* The ECO treats a round after the first that stops in its repairs as the
+  end: the database and extraction of the round before stand as its result,
+  and the wire reordering runs on that database in a session of its own
+  (``flow/11_reorder.tcl``; on the ECO database of run ``rel1`` it found
+  the 3 split spare tie nets and left 0). The ECO's clock skew step now
+  takes flops under 0.2 ns after sizing, not under 0.05 ns: on ``exp7`` the
+  rerouted nets of the resized cells took 0.14 and 0.15 ns from the sized
+  endpoint in its two rounds (+0.100 to -0.042 ns, +0.151 to -0.001 ns).
+
+Trial ``exp8`` ran the ECO of 99922df on ``exp7``'s detailed route at four
+threads: sizing and two clock skew buffers closed it in one round, at
++0.054 ns of setup and +0.051 ns of hold on the rerouted database (``exp7``'s
+first round: -0.042 ns).
+
+The closure run close3
+----------------------
+
+``close3`` is ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8`` in a
+fresh clone of a487ce2, started at 17:47. Before its ECO began the clone was
+moved to 99922df (which changes only the ECO script), and before its sign-off
+step to b0720f8, which commits the spare list of its own final database for
+the rebuilt check (the spare list depends on the final placement). No stage
+that had run reads a file that these commits changed. The whole run took
+2 hours 10 minutes: synthesis to the ECO 45 minutes, GDS and views 11, the
+sign-off command 70 (its DRC ran 70 minutes, beside the other checks),
+the netlist simulations and own checks 4.
+
+Clock tree and route, against ``close2`` and ``exp7``, at the slow corner
+(``adc_clk``: the flow's clock report; ``scan_clk``: a latency report in
+the shift mode on the detailed route's extraction, which read 3.66 ns on
+``close2`` where the own check read 3.63 ns at sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``close2``
+     - ``exp7``
+     - ``close3``
+   * - ``adc_clk`` trunk
+     - 4 buffers, 1,589 um
+     - 5 buffers, 1,617 um
+     - 4 buffers, 1,617 um
+   * - core tree mean latency after the tree stage
+     - 3.180 ns
+     - 3.334 ns
+     - 3.223 ns
+   * - latest ``adc_clk`` insertion, detailed route
+     - 3.29 ns
+     - 3.51 ns
+     - 3.40 ns
+   * - latest ``scan_clk`` insertion, detailed route
+     - 3.66 ns
+     - 3.32 ns
+     - 3.18 ns
+   * - test-mode hold from ``spi_mosi``, detailed route, fast corner
+     - -0.003 ns (sign-off)
+     - +0.19 ns (ECO result)
+     - +0.23 ns
+
+On the detailed route the test modes showed -0.03 ns of hold at three data
+inputs of ``g_phase[1]``; the same paths read -0.027 ns in operation, where
+the ECO's hold repair covers them, and sign-off found them met.
+
+The ECO closed in one round (7.8 minutes): sizing, then eight clock skew
+buffers on CORDIC flops that sizing had left between +0.104 and +0.200 ns
+(launch slack 0.42 to 8.2 ns, clock at 3.05 to 3.10 ns), 74 cells new,
+resized or moved and 149 nets routed again, to +0.113 ns of setup and
++0.050 ns of hold on the rerouted database. Two spare tie nets split by the
+wire ordering were written in reverse order and read whole after.
+
+Sign-off of close3
+------------------
+
+.. code-block:: none
+
+   PASS  slack        63 of 63 items passed, 164 s
+   PASS  drc          3 of 3 items passed, 4203 s
+           note: not counted: 726 markers inside black boxes, where a bond pad
+           meets its I/O cell (Pad.fR_M2, ..., Pad.fR_TM2)
+   SIGNOFF PASS das_demod: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+``lock`` was not applicable because the clone had no copy of the locked
+limits beside it; the release run compares them. Setup +0.113 ns
+(operation, slow corner), hold +0.050 ns (fast corner, every mode), IR drop
+0.54% (6.5 mV) at 110.0 mW, port skew 0.38 ns, cell area 1,277,833 um2,
+DRC 0 counted, LVS 25 of 25. ``runs/signoff.csv`` is recorded from this run.
+
+The own checks after it all passed: scan shift (chains of 1,810, 1,810,
+1,809 and 1,809 flops at 25 MHz), BIST with the kit's models
+(``BIST_FAIL`` 0 within 10,497 cycles) and with the faulty one (0x300), the
+four-state reset, the floorplan and scan check, clock insertion (latest
+3.477 ns for ``adc_clk`` in operation, 3.274 ns for ``scan_clk`` in the
+test modes, slow corner, limit 3.5 ns), decap (5.45%), spare reach
+(142.9 um) and TM2.bR.
+
+``adc_clk``'s insertion keeps 23 ps to its limit, at a channelizer
+integrator in the west (``freq[1].u_cic_i.integrator4[2]``), the farthest
+leaf from the core clock mux. A larger margin would need the mux, or the
+tree's root, nearer the west of the logic band, where the trunk ends; that
+is not tried here.

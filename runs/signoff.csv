@@ -2,16 +2,16 @@ name,figure,value
 das_demod,bench_latency_cycles,43
 das_demod,bench_latency_spread_cycles,0
 das_demod,bench_position_cycles,8
-das_demod,cell_area_um2,1.27815e+06
+das_demod,cell_area_um2,1.27783e+06
 das_demod,core_area_um2,5.53582e+06
 das_demod,die_area_um2,9.54275e+06
 das_demod,excepted_endpoints,1162
 das_demod,exceptions,25
-das_demod,hold_slack_ns,-0.003332
+das_demod,hold_slack_ns,0.050097
 das_demod,max_delays_ns,14
 das_demod,period_ns,10
-das_demod,power_mw,110.708
-das_demod,setup_slack_ns,0.04904
+das_demod,power_mw,109.959
+das_demod,setup_slack_ns,0.113024
 das_demod,synth_cells,145239
 das_demod,timed_endpoints,74189
-das_demod,wire_length_um,3.26825e+06
+das_demod,wire_length_um,3.26662e+06

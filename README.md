@@ -11,55 +11,62 @@ bytes per position: the unwrapped phase and a quality byte. Ten SRAM macros
 hold the previous pulse's samples and the phase accumulators, and a 55-pad ring
 surrounds the core.
 
-![Routed chip, run close2](runs/routed.png)
+![Routed chip, run close3](runs/routed.png)
 
-Routed chip (run `close2`): history macros in the north and south rows,
+Routed chip (run `close3`): history macros in the north and south rows,
 phase macros in the east column, the logic band between them with the
 channelizer next to the ADC pads in the west and the unwrap and framer
 between the phase macros next to the output pads in the east.
 
 ## Status
 
-Not signed off. RTL freeze is declared at commit 7fa41e6: the RTL and
-testbench have not changed since, coverage is 100% of lines and 99.4% of
-branches, and CI runs coverage. Later RTL changes need a reason from a
-report, a review or a failing test.
+Signed off. Run `close3`, `make signoff SIGNOFF_ARGS=--record` in a fresh
+clone at eight flow threads, ended `SIGNOFF PASS das_demod: 29 passed`
+(not applicable: lock, frozen, levels, faults, record), and every own check
+of `make signoff` passed. Its sign-off ran at commit b0720f8. The clone
+began at a487ce2 and was moved to 99922df before the ECO and to b0720f8
+before the sign-off step; no stage that had run reads a file that these
+commits changed, so every stage ran the flow of b0720f8 (`runs/closure.rst`,
+The closure run close3). The test command passed 6 of 6 steps in a fresh
+clone of b0720f8 with an empty HOME.
+Release 1.0 is the design, flow and views of commit b0720f8: `signoff run
+signoff/das_demod.toml --release` on `close3`'s build, with the locked
+limits compared, ended `SIGNOFF PASS das_demod: 31 passed` (not applicable:
+frozen, levels, faults). Commits after b0720f8 change documents and records
+only. The release record is `runs/release_1_0.rst`.
 
-The closure run `close2` is `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone at eight flow threads, restarted from the clock tree and the ECO as
-their scripts changed; its sign-off ran at commit 969ee69, whose flow is the
-head's (`runs/closure.rst`). The sign-off command passed every check but
-one: hold in the two test modes at the fast corner misses by 3 ps on
-`spi_mosi` into the SPI frame register (2 endpoints). The project's own
-check of clock insertion also fails in the test modes (3.63 ns against
-3.5 ns at the slow corner). Both come from the `scan_clk` pad, which sits
-over the north row of history macros and drives its long wire unbuffered.
-A pad order with `scan_clk` east of that row cut the test-mode insertion to
-3.32 ns on a detailed route (trial `exp7`), but raised `adc_clk`'s to 3.58 ns, so the
-core clock mux's place has to be fixed with it; that trial's ECO also
-stopped on a global-route fault in its third round (`runs/closure.rst`).
-`signoff/pending` is empty.
+RTL freeze is declared at commit 7fa41e6: the RTL and testbench have not
+changed since, coverage is 100% of lines and 99.4% of branches, and CI runs
+coverage. Later RTL changes need a reason from a report, a review or a
+failing test. `signoff/pending` is empty.
+
+Open, with the sign-off passed:
+
+* Size: 73,797 logic cells against the plan's 31,000 (below).
+* `adc_clk`'s clock insertion keeps 23 ps to its 3.5 ns limit on `close3`.
+* The Pad.fR markers inside the I/O cells stand (below).
 
 ## Targets
 
-Figures come from run `close2` (commit 969ee69) judged by `signoff` and by
-the own checks of `make signoff`, unless the row names another run.
+Figures come from run `close3` (sign-off at commit b0720f8) judged by
+`signoff` and by the own checks of `make signoff`, unless the row names
+another run.
 
 | target | limit | measured | state |
 |---|---|---|---|
-| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.049 ns (CORDIC, after one clock skew buffer in the ECO) | met |
-| hold, fast corner | 50 ps uncertainty | +0.050 ns in operation; -0.003 ns in shift and capture on `spi_mosi` (2 endpoints) | not met in the test modes |
-| SPI SCK | 25 MHz asynchronous, 16 ns in, 20 ns out | spi_sck setup +0.95 ns (slow, ECO extraction), spi_miso output slack 11.6 ns | met |
-| ADC input and host output budgets | 4.5 ns in, 4.0 ns out | host outputs: setup +2.50 ns (slow), hold +0.11 ns (fast), the flow's clock report after the ECO; every port budget passes in sign-off | met |
-| clock insertion delay from the pad | at most 3.5 ns | 3.35 ns latest in operation (slow); 3.63 ns in shift and capture (slow), own check | not met in the test modes |
-| scan shift | 25 MHz, chains balanced | four chains of 1,810/1,810/1,809/1,809 flops, shifted at 25 MHz on the final netlist; port skew 0.33 ns (limit 1.2) | met |
+| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.113 ns (CORDIC, after eight clock skew buffers in the ECO) | met |
+| hold, fast corner | 50 ps uncertainty | +0.050 ns in operation, shift and capture | met |
+| SPI SCK | 25 MHz asynchronous, 16 ns in, 20 ns out | spi_sck setup +0.90 ns (slow, ECO extraction), spi_miso output slack 11.5 ns; every port budget passes in sign-off | met |
+| ADC input and host output budgets | 4.5 ns in, 4.0 ns out | host outputs: setup +2.67 ns (slow), hold +0.12 ns (fast), the flow's clock report after the ECO; every port budget passes in sign-off | met |
+| clock insertion delay from the pad | at most 3.5 ns | 3.477 ns latest for `adc_clk` in operation, 3.274 ns for `scan_clk` in shift and capture (slow), own check | met |
+| scan shift | 25 MHz, chains balanced | four chains of 1,810/1,810/1,809/1,809 flops, shifted at 25 MHz on the final netlist; port skew 0.38 ns (limit 1.2) | met |
 | latency, last sample to first byte | fixed, at most 47 cycles | 43 cycles, spread 0 (RTL and both netlists) | met |
 | position rate | one position every 8 cycles | 8 cycles | met |
-| core outline | about 1.3:1 at 53% | 2,682.24 x 2,063.88 um (1.30:1), 52.7% at RTL freeze (`rel1`); 53% design area after the ECO | met |
+| core outline | about 1.3:1 at 53% | 2,682.24 x 2,063.88 um (1.30:1), 52.9% | met |
 | die area | at most 9,550,000 um2 (the outline of the RTL freeze) | 3,413 x 2,796 um = 9,542,748 um2 | met |
-| static IR drop | 1.6% at the workload's power | 0.57% (6.9 mV) at 110.7 mW | met |
-| decap | at least 5% of standard-cell area | 5.45% (69,677 um2) | met |
-| spare cells | within 150 um of every cell | 143.2 um worst, 128 groups | met |
+| static IR drop | 1.6% at the workload's power | 0.54% (6.5 mV) at 110.0 mW | met |
+| decap | at least 5% of standard-cell area | 5.45% (69,600 um2) | met |
+| spare cells | within 150 um of every cell | 142.9 um worst, 128 groups | met |
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | no pair closer | met |
 | signal routing | Metal1 to Metal5 (own check: `scripts/check_floorplan.tcl` on the final database, failing on a copy with a TopMetal1 wire in `make final-check-faults`) | no signal or clock wire above Metal5 (floorplan and scan check on the final database passed); the 35 ports are bond pads on TopMetal2 | met (own check) |
 | GDS | DRC and LVS clean, no antenna violations, density | DRC 0 markers counted (726 Pad.fR inside the I/O cells, see below); LVS 25 of 25; antennas pass | met |
@@ -70,7 +77,7 @@ the own checks of `make signoff`, unless the row names another run.
 
 The kit's main DRC deck reports 726 markers of its recommended rule Pad.fR,
 "Min. recommended Metal(n), TopMetal1, TopMetal2 exit length" of 7.00 um
-(SG13G2 Layout Rules, section 6.9), on the GDS of runs `gap` and `close2`. Every marker lies
+(SG13G2 Layout Rules, section 6.9), on the GDS of runs `gap`, `close2` and `close3`. Every marker lies
 inside an I/O cell, 3 to 7 um from the edge where the kit's bond pad abuts
 it, because the cell's pad pin is only 3 um deep there. The bond pads sit at
 the kit's own offset, and clips of the six pad cells with that bond pad give
@@ -121,7 +128,29 @@ their generator, runs lock, design, bench, coverage and mutants under
     make views       # hand-off views: netlists, LEF, SDC, SPEF, Liberty, doc/pinout.csv, doc/spares.csv
     make signoff     # all of the above, the sign-off command and the own checks
 
-`make signoff` takes about three hours on eight threads (`FLOW_THREADS=8`).
+`make signoff` took 2 hours 10 minutes on eight threads (`FLOW_THREADS=8`,
+run `close3`): 45 minutes to the ECO, 11 for GDS and views, 70 for the
+sign-off command (its DRC) and 4 for the netlist simulations and own checks.
+
+## Hand-off views
+
+`make views` (run by `make signoff`) writes every view from the final
+database into `build/flow/base/views/`; `make finish` writes the GDS. Only
+the pinout and the spare list are committed, and the sign-off run's
+`rebuilt` check holds them to the built ones (close3: 2 of 2).
+
+| view | file | built by |
+|---|---|---|
+| GDS with seal ring and fill, the one sign-off judges | `build/flow/base/final.gds` | `make finish` |
+| netlists without and with supply pins | `das_demod.v`, `das_demod_pg.v` | `make views` |
+| LEF abstract (die, bond pads as pins, obstructions) | `das_demod.lef` | `make views` |
+| Liberty timing models, one session a corner | `das_demod_{slow,typ,fast}.lib` | `make views` |
+| SPEF at each corner | `das_demod_{slow,typ,fast}.spef` | `make views` |
+| SDC of each mode | `das_demod_{func,shift,capture}.sdc` | `make views` |
+| pinout, 55 pads in ring order | `pinout.csv`, committed as `doc/pinout.csv` | `make views` |
+| spare cells with their tie nets and places | `spares.csv`, committed as `doc/spares.csv` | `make views` |
+
+`doc/integration.rst` describes each view and the metal-only ECO procedure.
 
 ## Documents
 
