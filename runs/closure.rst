@@ -354,7 +354,8 @@ the rebuilt check (the spare list depends on the final placement). No stage
 that had run reads a file that these commits changed. The whole run took
 2 hours 10 minutes: synthesis to the ECO 45 minutes, GDS and views 11, the
 sign-off command 70 (its DRC ran 70 minutes, beside the other checks),
-the netlist simulations and own checks 4.
+the netlist simulations and own checks 4. Nothing else ran on the machine
+during its sign-off step.
 
 Clock tree and route, against ``close2`` and ``exp7``, at the slow corner
 (``adc_clk``: the flow's clock report; ``scan_clk``: a latency report in

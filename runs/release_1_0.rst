@@ -29,8 +29,9 @@ the clone, so that ``lock`` was compared::
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS das_demod: 31 passed; not applicable: frozen, levels, faults
 
-It began at 19:53 and ended at 20:20. Its DRC left out the kit's extra
-rules, as its note says; the DRC of ``close3``'s sign-off carried no such
+It began at 19:53 and ended at 20:20, beside the end of ``close3``'s own
+checks, the strict antenna probe below and the CI test command. Its DRC
+left out the kit's extra rules, as its note says; the DRC of ``close3``'s sign-off carried no such
 note and took 4,203 s. ``record`` compared the figures with
 ``runs/signoff.csv``, which ``close3`` wrote.
 
