@@ -144,7 +144,7 @@ the pinout and the spare list are committed, and the sign-off run's
 | GDS with seal ring and fill, the one sign-off judges | `build/flow/base/final.gds` | `make finish` |
 | netlists without and with supply pins | `das_demod.v`, `das_demod_pg.v` | `make views` |
 | LEF abstract (die, bond pads as pins, obstructions) | `das_demod.lef` | `make views` |
-| Liberty timing models, one session a corner | `das_demod_{slow,typ,fast}.lib` | `make views` |
+| Liberty timing models, each corner in an OpenROAD run of its own | `das_demod_{slow,typ,fast}.lib` | `make views` |
 | SPEF at each corner | `das_demod_{slow,typ,fast}.spef` | `make views` |
 | SDC of each mode | `das_demod_{func,shift,capture}.sdc` | `make views` |
 | pinout, 55 pads in ring order | `pinout.csv`, committed as `doc/pinout.csv` | `make views` |
