@@ -6,7 +6,8 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The bench runs are those of the
-verification plan.
+verification plan. Rows R14 to R17 review the change of release 1.1,
+``STATUS.faded``, in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +83,23 @@ verification plan.
      - medium
      - Two's complement by default; ``CONTROL.offset_binary`` inverts bit 13 after the input register. The interface specification states both.
      - bench ``test=offset``
+   * - R14
+     - A STATUS write of 1 to bit 4 that takes effect at the edge where a fading record sets the flag: with the clear ahead of the set, the flag reads 0 although that record leaves with its fade bit at 1, and a host that polls only ``STATUS`` misses the fade until the next one.
+     - medium
+     - The set has priority over the clear, as for ``overrun``. The interface specification states the case and how to aim a write at a record from the pins.
+     - bench ``test=fade``, which measures from the pins the edge at which a write takes effect and sweeps a write of 1 to bit 4 across the last fading record of a pulse at three phases of the SPI clock. The model refuses a STATUS access that may meet a fading record, so no case file holds one.
+   * - R15
+     - ``THRESHOLD`` above every magnitude and a restart, BIST run or NCO write: the next pulse has no history, and all its positions compare below the threshold. A flag set from ``mag < THRESHOLD`` would report a fade after every restart, although no record of that pulse is flagged.
+     - medium
+     - The flag takes the fade bit of the record that the unwrap hands to the framer (``rec_valid & rec_quality[7]``), which is 0 whenever h = 0.
+     - bench ``test=fade`` (a no-history pulse at threshold 0xFFFFFF, after the configuration and after a restart); model check ``test_faded_sticky``
+   * - R16
+     - A host that restarts the datapath or runs BIST after a fading pulse, before it polls ``STATUS``: a flag cleared with the datapath state, as the framer and the history state are, loses the fade although its records were sent.
+     - medium
+     - The flag lives in the register block, which a restart and BIST leave alone. Only ``rst_n`` and a write of 1 clear it.
+     - bench ``test=fade`` (reads after a restart and after BIST); model check ``test_faded_kept_by_restart_and_bist``
+   * - R17
+     - The flag is a spare ``sg13g2_dfrbpq_1`` wired in the metal-only ECO, which has no scan input. It and the spare gates that drive it are off the four chains of 7,238 flops, so scan leaves their stuck-at faults untested.
+     - low
+     - None, because a scan flop would change the base layers. The interface specification states it (Test mode).
+     - bench ``test=fade`` on the RTL and in the gate-level simulations of the ECO's netlists

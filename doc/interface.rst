@@ -3,7 +3,9 @@ Interface specification
 
 This is what you see at the pins of ``das_demod`` and in its registers. It
 is complete enough to verify the chip from. The datapath arithmetic behind the
-output bytes is in the chip specification (``doc/specification.rst``).
+output bytes is in the chip specification (``doc/specification.rst``). It
+describes release 1.1, which adds ``STATUS.faded`` to release 1.0 (Release
+changes).
 
 Ports
 -----
@@ -170,7 +172,7 @@ writes. Frequency registers exist for f < ``NUM_FREQ``.
      - ``ID``
      - R
      - 0xDA5D0104 (F = 4)
-     - {16'hDA5D, 8'h01, 8'(NUM_FREQ)}
+     - {16'hDA5D, 8'h01, 8'(NUM_FREQ)}. Release 1.1 keeps version 0x01. It only adds ``STATUS.faded``, which reads 0 and ignores writes on release 1.0, so host software for either release runs on both
    * - 0x01
      - ``CONTROL``
      - RW
@@ -180,7 +182,7 @@ writes. Frequency registers exist for f < ``NUM_FREQ``.
      - ``STATUS``
      - R, W1C
      - 0
-     - [0] overrun, sticky, write 1 to clear. [1] BIST busy. [2] BIST done (cleared when BIST starts). [3] BIST failed (any fail bit)
+     - [0] overrun, sticky, write 1 to clear. [1] BIST busy. [2] BIST done (cleared when BIST starts). [3] BIST failed (any fail bit). [4] faded (release 1.1), sticky, write 1 to clear: set by every record with its fade bit at 1, and so never by a no-history record. Reset by ``rst_n``, not by ``CONTROL.restart`` or BIST
    * - 0x03
      - ``BIST_FAIL``
      - R
@@ -277,6 +279,10 @@ Where requests meet
      - The later one wins
    * - STATUS write 1 to overrun in the same cycle as a new overrun
      - The flag stays set
+   * - STATUS write 1 to faded in the same cycle as a fading record (release 1.1)
+     - The flag stays set. A record sets the flag at the ``adc_clk`` edge that launches its byte 0, 43 cycles after the edge that samples its last ADC word (Output record), and a write takes effect at an edge within 5 cycles after edge 40 (SPI frame). Seen from the ports, a clear whose edge 40 comes at least 5 cycles before that launch edge leaves the flag set, one whose edge 40 comes after it clears the flag, and one in between may do either
+   * - restart or BIST start that first acts at the edge that would launch byte 0 of a fading record (release 1.1)
+     - The record is dropped with no byte sent, and ``STATUS.faded`` is set all the same. A restart that acts one cycle earlier drops the record without setting it
 
 Resets
 ------
@@ -313,3 +319,6 @@ With ``test_mode`` at 1, ``scan_clk`` clocks every flop, the reset synchronizer
 is bypassed so that ``rst_n`` drives every reset directly, the four scan chains
 enter on ``adc_data[3:0]`` and leave on ``out_data[3:0]``, and ``scan_en``
 selects shift. ``test_mode`` and ``scan_en`` are held at 0 in operation.
+
+In release 1.1 the flop of ``STATUS.faded`` is a spare flop outside the scan
+chains, so scan does not test it or the gates that drive it.

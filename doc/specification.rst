@@ -251,6 +251,11 @@ The stored word is ``{flags[7:0], avg[23:0], acc[31:0]}`` with
 the written average in half-octave steps: 0 when avg < 2, otherwise
 ``2 * m + avg[m-1]`` with m the index of the highest set bit (at most 47).
 
+From release 1.1 a record with fade = 1 also sets the sticky flag
+``STATUS.faded`` in the cycle in which the unwrap hands it to the framer
+(``rec_valid & rec_quality[7]``), so the host learns of fades without reading
+every quality byte. A record with h = 0 never sets it, since its fade is 0.
+
 Schedule and memory access
 --------------------------
 
@@ -367,7 +372,7 @@ it.
      - rec_valid, rec_first, rec_phase[23:0], rec_quality[7:0], restart
      - out_data[7:0], out_valid, out_frame (registered)
    * - ``spi_regs``
-     - spi_clk, spi_cs_n, spi_mosi, test_mode, test_rst_n; overrun, bist_busy, bist_done, bist_fail[2F+1:0]
+     - spi_clk, spi_cs_n, spi_mosi, test_mode, test_rst_n; overrun, fade (release 1.1), bist_busy, bist_done, bist_fail[2F+1:0]
      - spi_miso; register bus, enable, offset_binary, restart_request, bist_start
    * - ``mbist``
      - start, iq_dout[64F-1:0], ph_dout[127:0]

@@ -73,7 +73,7 @@ run named ``workload`` is the sustained peak load.
    * - ``test=r4``
      - back-to-back pulses with gains and threshold written during a pulse
    * - ``test=fade``
-     - magnitudes at, just below and just above a threshold with bit 14 set, gains above unity; hold and flag
+     - magnitudes at, just below and just above a threshold with bit 14 set, gains above unity; hold and flag. Release 1.1 adds the ``faded`` case and ``STATUS.faded``: a no-history pulse under threshold leaves it 0, a fading pulse sets it, it holds across pulses without fades, through ``CONTROL.restart`` and BIST, and through writes of 0 and of the other bits; a write of 1 clears it and ``rst_n`` resets it. A write of 1 to bit 4 is swept across the last fading record of a pulse at three phases of ``spi_sck`` (R14), and a restart aimed at a fading record's launch edge is checked. Every case run ends with a check of bit 4 against its records
    * - ``test=collide``
      - ranges up to 1,024 with pulse periods of every remainder modulo D; an NCO write just after a pulse start
    * - ``test=overrun``

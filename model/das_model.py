@@ -251,6 +251,7 @@ class DasModel:
         self.iq_memory = [[None] * MAX_RANGE for _ in range(NUM_FREQ)]
         self.phase_memory = [None] * MAX_RANGE
         self.pulses = []
+        self.fade_moments = []
 
     def reset_registers(self):
         """What rst_n clears: registers, flags and history state, not the memories"""
@@ -266,6 +267,7 @@ class DasModel:
             "gains": [128] * NUM_FREQ,
         }
         self.overrun = 0
+        self.faded = 0
         self.bist_done = 0
         self.hist_count = 0
 
@@ -297,6 +299,8 @@ class DasModel:
         elif address == ADDR_STATUS:
             if data & 1:
                 self.overrun = 0
+            if data & 0x10:
+                self.faded = 0
         elif address == ADDR_RANGE:
             regs["range"] = min(MAX_RANGE, max(16, data))
             self.hist_count = 0
@@ -326,7 +330,7 @@ class DasModel:
         if address == ADDR_CONTROL:
             return regs["enable"] | (regs["offset_binary"] << 1)
         if address == ADDR_STATUS:
-            return self.overrun | (bist_busy << 1) | (self.bist_done << 2)
+            return self.overrun | (bist_busy << 1) | (self.bist_done << 2) | (self.faded << 4)
         if address == ADDR_RANGE:
             return regs["range"]
         if address == ADDR_START_OFFSET:
@@ -400,7 +404,10 @@ class DasModel:
         A restart, BIST start or rst_n acts at the start of its window, and
         every other write or read at its end (WRITE_WINDOW words later), so
         the model stops where the outcome depends on the moment inside the
-        window. Returns the records in output order and stores read results
+        window. A fading record sets STATUS.faded when it leaves, between its
+        last word and LATENCY_MAX words later, and the model stops where that
+        span meets the window of a STATUS read, a STATUS write of bit 4 or
+        rst_n. Returns the records in output order and stores read results
         in op.result.
         """
         self.reset()
@@ -431,6 +438,7 @@ class DasModel:
 
         records = []
         active = None
+        pending = []
         bist = None
         bist_span = (-1, -1)
         for when, kind, _, op in events:
@@ -439,7 +447,7 @@ class DasModel:
                 raise ModelError("restart, BIST or reset at word %d while pulse %d is in flight" % (
                     op.start, active.number))
             if active is not None and when > active.last_word:
-                records += self.finish(active, signed, coding)
+                records += pending
                 active = None
             if bist is not None and when >= bist + BIST_CYCLES_MAX:
                 bist = None
@@ -458,9 +466,15 @@ class DasModel:
                     continue
                 active = self.accept(when)
                 coding.append((active.number, self.regs["offset_binary"]))
+
+                # Run the pulse at acceptance, so that STATUS accesses during it see its fades.
+                # Every later event that could change its records raises ModelError.
+                pending = self.finish(active, signed, coding)
+                self.fade_moments += [(r.last_word, r.last_word + LATENCY_MAX) for r in pending if r.fade]
                 continue
 
             if op.code == OP_RESET:
+                self.settle_fades(op.start, op.start)
                 self.reset_registers()
                 bist = None
                 bist_span = (-1, -1)
@@ -469,6 +483,8 @@ class DasModel:
             if op.code == OP_READ:
                 if op.address == ADDR_STATUS and op.start <= bist_span[1] and op.effective >= bist_span[0]:
                     raise ModelError("STATUS read at word %d while BIST may run" % op.start)
+                if op.address == ADDR_STATUS:
+                    self.settle_fades(op.start, op.effective)
                 op.result = self.read(op.address)
                 continue
 
@@ -477,6 +493,8 @@ class DasModel:
                     if pulse.start_word < op.start <= pulse.first_word + D - 1 + LATENCY_MAX:
                         raise ModelError("write at word %d before the first record of pulse %d" % (
                             op.start, pulse.number))
+            if op.address == ADDR_STATUS and op.data & 0x10:
+                self.settle_fades(op.start, op.effective)
             before = self.regs["offset_binary"]
             action = self.write(op.address, op.data)
             if self.regs["offset_binary"] != before:
@@ -489,11 +507,23 @@ class DasModel:
                 self.bist_done = 0
 
         if active is not None:
-            records += self.finish(active, signed, coding)
+            records += pending
         for record in records:
             if record.last_word + LATENCY_MAX + RECORD_BYTES >= count:
                 raise ModelError("record at word %d leaves after the end of the stream" % record.last_word)
         return records
+
+    def settle_fades(self, begin, end):
+        """Set the faded flag for records that left before word begin"""
+        later = []
+        for first, last in self.fade_moments:
+            if last < begin:
+                self.faded = 1
+            elif first > end:
+                later.append((first, last))
+            else:
+                raise ModelError("fading record of word %d may leave inside the window at word %d" % (first, begin))
+        self.fade_moments = later
 
     def check_windows(self, edges, ops):
         for op in ops:

@@ -101,6 +101,20 @@ def test_magnitude_code():
         assert model.magnitude_code(avg) == code, (avg, code)
 
 
+def tone_words(starts, length, phase_step=0.0, span=200):
+    """Four tones at the NCO frequencies after each start, with the phase moved by phase_step each pulse"""
+    words = [0] * length
+    for m, start in enumerate(starts):
+        words[start] |= 1 << 14
+        for n in range(span):
+            value = 0.0
+            for f in range(NUM_FREQ):
+                turn = (STEP[f] * n % (1 << 32)) / 2.0 ** 32
+                value += 1800 * math.cos(2 * math.pi * turn + 0.4 * f + m * phase_step)
+            words[start + n] |= int(round(value)) & 0x3FFF
+    return words
+
+
 def still_fiber_case(phase_step):
     """Four tones at the NCO frequencies, with the phase moved by phase_step each pulse"""
     positions = 16
@@ -111,16 +125,8 @@ def still_fiber_case(phase_step):
     ops.append(Op(model.OP_WRITE, 1200, model.ADDR_CONTROL, 1))
     first = 1600
     pulses = 5
-    words = [0] * (first + pulses * period + 100)
-    for m in range(pulses):
-        start = first + m * period
-        words[start] |= 1 << 14
-        for n in range(period):
-            value = 0.0
-            for f in range(NUM_FREQ):
-                turn = (STEP[f] * n % (1 << 32)) / 2.0 ** 32
-                value += 1800 * math.cos(2 * math.pi * turn + 0.4 * f + m * phase_step)
-            words[start + n] |= int(round(value)) & 0x3FFF
+    starts = [first + m * period for m in range(pulses)]
+    words = tone_words(starts, first + pulses * period + 100, phase_step, period)
     return model.DasModel().run(words, ops)
 
 
@@ -141,12 +147,71 @@ def test_moving_fiber():
         assert abs(r.angle - expected) < 10, (r.pulse, r.position, r.angle, expected)
 
 
+def faded_run(starts, length, later_ops, threshold=0xFFFFFF):
+    """Range 16 with the given threshold, then later_ops; return the records and the read results"""
+    ops = [Op(model.OP_WRITE, 0, model.ADDR_RANGE, 16)]
+    for f in range(NUM_FREQ):
+        ops.append(Op(model.OP_WRITE, 220 * (f + 1), model.ADDR_NCO_STEP + f, STEP[f]))
+    ops.append(Op(model.OP_WRITE, 1100, model.ADDR_THRESHOLD, threshold))
+    ops.append(Op(model.OP_WRITE, 1320, model.ADDR_CONTROL, 1))
+    records = model.DasModel().run(tone_words(starts, length), ops + later_ops)
+    return records, [op.result for op in later_ops if op.code == model.OP_READ]
+
+
+def status_read(word):
+    return Op(model.OP_READ, word, model.ADDR_STATUS)
+
+
+def status_write(word, data):
+    return Op(model.OP_WRITE, word, model.ADDR_STATUS, data)
+
+
+def test_faded_sticky():
+    ops = [status_read(1900), status_read(2700), Op(model.OP_WRITE, 2920, model.ADDR_THRESHOLD, 0),
+           status_write(3500, 0), status_read(3720), status_write(4300, 0xFFFFFFEF), status_read(4520),
+           status_write(4740, 0x10), status_read(4960)]
+    records, reads = faded_run([1700, 2500, 3300, 4100], 5400, ops)
+
+    # Only the pulse with history under the threshold fades
+    fades = [[r.fade for r in records if r.pulse == m] for m in range(4)]
+    assert fades[0] == [0] * 16 and fades[1] == [1] * 16, fades
+    assert not any(fades[2] + fades[3]), fades
+    assert reads == [0, 0x10, 0x10, 0x10, 0], reads
+
+
+def test_faded_kept_by_restart_and_bist():
+    ops = [Op(model.OP_WRITE, 2700, model.ADDR_CONTROL, 5), status_read(2920),
+           Op(model.OP_WRITE, 3300, model.ADDR_CONTROL, 8), status_read(14300),
+           Op(model.OP_RESET, 14601), status_read(14900)]
+    records, reads = faded_run([1700, 2500], 15300, ops)
+    assert sum(r.fade for r in records) == 16
+    assert reads == [0x10, 0x14, 0], reads
+
+
+def test_faded_order():
+    # An access whose window may hold a fading record is refused
+    for op in (status_read(2510), status_write(2510, 0x10), status_write(2510, 0xFFFFFFFF)):
+        try:
+            faded_run([1700, 2500], 3300, [op])
+            assert False, "STATUS access at word 2510 accepted during a fading pulse"
+        except model.ModelError as error:
+            assert "fading record" in str(error), error
+
+    # A write without bit 4 is not, and a clear after the records wins
+    _, reads = faded_run([1700, 2500], 3500, [status_write(2510, 0xFFFFFFEF), status_read(2900),
+                                              status_write(3120, 0x10)])
+    assert reads == [0x10], reads
+    _, reads = faded_run([1700, 2500], 3700, [status_write(2700, 0x10), status_read(2920)])
+    assert reads == [0], reads
+
+
 def test_registers():
     chip = model.DasModel()
     assert chip.read(model.ADDR_ID) == 0xDA5D0104
     assert chip.read(model.ADDR_RANGE) == 2048
     assert chip.read(model.ADDR_LEAK) == 4
     assert chip.read(model.ADDR_GAIN + 3) == 128
+    assert chip.read(model.ADDR_STATUS) == 0
     for value, stored in ((5, 16), (16, 16), (100, 100), (2048, 2048), (2049, 2048), (0xFFFFFFFF, 2048)):
         chip.write(model.ADDR_RANGE, value)
         assert chip.read(model.ADDR_RANGE) == stored

@@ -686,6 +686,81 @@ def case_overrun():
                   "back-to-back pulses; %d pulses accepted") % len(starts)
 
 
+def case_faded():
+    case = Case("faded", 10)
+    positions = 32
+    window = positions * D
+    above = 0xFFFFFF
+    status = model.ADDR_STATUS
+    starts = []
+
+    def add_pulses(count=1, period=window + 60):
+        word = case.ready()
+        for m in range(count):
+            starts.append(word + m * period)
+        case.next_op = starts[-1] + window + model.LATENCY_MAX + 20
+
+    # No-history pulse under the threshold, then a pulse with history under it
+    case.configure(range=positions, start_offset=0, threshold=above, leak=2)
+    add_pulses()
+    case.read(status, 0)
+    add_pulses()
+    case.read(status, 0x10)
+
+    # Pulses without fades, and writes without bit 4, keep the flag
+    case.write(model.ADDR_THRESHOLD, 0)
+    add_pulses(2)
+    case.read(status, 0x10)
+    case.write(status, 0)
+    case.read(status, 0x10)
+    case.write(status, 0xFFFFFFEF)
+    case.read(status, 0x10)
+    case.write(status, 0x10)
+    case.read(status, 0)
+
+    # A restart keeps the flag, and the no-history pulse after it sets none
+    case.write(model.ADDR_THRESHOLD, above)
+    add_pulses()
+    case.read(status, 0x10)
+    case.write(model.ADDR_CONTROL, 5)
+    case.read(status, 0x10)
+    case.write(status, 0x10)
+    case.read(status, 0)
+    add_pulses()
+    case.read(status, 0)
+    add_pulses()
+    case.read(status, 0x10)
+
+    # BIST keeps the flag
+    case.next_op = case.ready()
+    bist = case.write(model.ADDR_CONTROL, 8)
+    case.next_op = bist.effective + model.BIST_CYCLES_MAX + 1
+    case.read(status, 0x14)
+    case.write(status, 0x10)
+    case.read(status, 0x04)
+    length = case.next_op + model.WRITE_WINDOW + TAIL
+
+    for s in starts:
+        case.pulse(s)
+    scene = Scene(case.rng, positions, [1900, 1900, 1900, 1900])
+    strains = [strain_wave(positions, m, slope=0.5) for m in range(len(starts))]
+    paint_pulses(case, scene, strains, [0] * len(starts), end=length)
+    case.add_noise(4)
+    case.finish(length)
+    records = case.run()
+
+    fades = [[r.fade for r in pulse_records(records, m)] for m in range(len(starts))]
+    hists = [pulse_records(records, m)[0].hist for m in range(len(starts))]
+    check(hists == [0, 1, 2, 2, 2, 0, 1], "faded history states %s" % hists)
+    check([sum(f) for f in fades] == [0, positions, 0, 0, positions, 0, positions], "faded fade counts")
+    peak = max(r.mag for r in records if r.hist > 0)
+    check(peak < above // 16, "faded: magnitude %d near the threshold" % peak)
+    return case, ("range 32, %d pulses; threshold 0x%x (magnitudes up to %d) for a no-history pulse and a fading "
+                  "pulse, 0 for two more; STATUS writes of 0 and 0xffffffef keep bit 4, 0x10 clears it; a restart "
+                  "and BIST keep it, and the no-history pulse after the restart sets none") % (
+        len(starts), above, peak)
+
+
 def case_offset():
     case = Case("offset", 9)
     positions = 24
@@ -714,7 +789,8 @@ def case_offset():
     return case, "range 24, %d pulses, offset-binary codes 0x0000 to 0x3fff, same records as two's complement" % pulses
 
 
-CASES = [case_workload, case_r1, case_r2, case_r3, case_r4, case_fade, case_collide, case_overrun, case_offset]
+CASES = [case_workload, case_r1, case_r2, case_r3, case_r4, case_fade, case_collide, case_overrun, case_offset,
+         case_faded]
 
 
 def main():

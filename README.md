@@ -162,4 +162,5 @@ the pinout and the spare list are committed, and the sign-off run's
 * `doc/design_review.rst`: the review of the plan.
 * `doc/integration.rst`: notes for the board and the host, and the hand-off
   views.
+* `doc/changes.rst`: the changes of each release.
 * `runs/`: the run table and the records of the runs that decided something.
