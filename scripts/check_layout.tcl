@@ -19,7 +19,26 @@ set decap_minimum 0.05
 set spare_members {tielo tiehi nand2_0 nand2_1 nor2_0 nor2_1 inv_0 inv_1 mux2 flop}
 set problems {}
 
+# A spare is used once an input leaves its group's tie nets or its output drives a net
+proc spare_used {inst index} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      if {$net eq "NULL" || [$net getName] ni [list spare_${index}_lo spare_${index}_hi]} {
+        return 1
+      }
+    } elseif {$net ne "NULL" && ![string match "spare_${index}_*" [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sort the standard cells into decap, fill, spare and the rest
+set used [dict create]
 set decap_area 0.0
 set decap_count 0
 set cell_area 0.0
@@ -46,6 +65,10 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> index member] && [$inst isPlaced]} {
     dict lappend groups $index [list $member $x $y]
+    if {[spare_used $inst $index]} {
+      dict set used $index 1
+      lappend cells [list [$inst getName] $x $y]
+    }
   } else {
     lappend cells [list [$inst getName] $x $y]
   }
@@ -64,7 +87,8 @@ if {$share < $decap_minimum} {
   lappend problems [format "decap share %.2f%% below %.0f%%" [expr {100 * $share}] [expr {100 * $decap_minimum}]]
 }
 
-# Keep the groups with every member, each at the centre of its cells
+# Keep the groups with every member and none of them used, each at the
+# centre of its cells
 set centres {}
 set incomplete {}
 set spread 0.0
@@ -72,6 +96,9 @@ dict for {index members} $groups {
   set names [lsort [lmap member $members {lindex $member 0}]]
   if {$names ne [lsort $spare_members]} {
     lappend incomplete spare_$index
+    continue
+  }
+  if {[dict exists $used $index]} {
     continue
   }
   set sx 0.0
@@ -87,14 +114,15 @@ dict for {index members} $groups {
   }
   lappend centres [list $index $cx $cy]
 }
-puts [format "Spare groups: %d complete, %d incomplete%s, members up to %.1f um from their group centre" \
-  [llength $centres] [llength $incomplete] \
+puts [format "Spare groups: %d complete and unused, %d in use%s, %d incomplete%s, members up to %.1f um from their group centre" \
+  [llength $centres] [dict size $used] [expr {[dict size $used] ? " (spare_[join [lsort -integer [dict keys $used]] {, spare_}])" : ""}] \
+  [llength $incomplete] \
   [expr {[llength $incomplete] ? " ([join [lrange $incomplete 0 9] {, }])" : ""}] [expr {$spread / $dbu}]]
 if {[llength $incomplete] > 0} {
   lappend problems "[llength $incomplete] incomplete spare groups"
 }
 if {[llength $centres] == 0} {
-  puts "DECAP AND SPARE FAIL: no complete spare group"
+  puts "DECAP AND SPARE FAIL: no complete unused spare group"
   exit 1
 }
 
