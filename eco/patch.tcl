@@ -340,6 +340,66 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 global_route -start_incremental
 set touched [dict create]
 
+# Nets of the buffer tree that carries a net's signal
+proc buffer_tree {net} {
+  set root $net
+  while {1} {
+    set driver [net_driver $root]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set root [[[$driver getInst] findITerm A] getNet]
+  }
+  set nets {}
+  set todo [list $root]
+  while {[llength $todo]} {
+    set current [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    lappend nets $current
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend todo [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# Tap an existing signal on the net of its buffer tree nearest to the cell,
+# within the fanout limit of 8. On the first patched database the core
+# reset and read_event_n each took a ninth load where they were first found.
+set added_loads [dict create]
+proc tap_net {signal inst} {
+  global signals added_loads dbu
+  set found [dict get $signals $signal]
+  if {$signal in {clock read_word_next}} {
+    return $found
+  }
+  lassign [inst_centre $inst] x y
+  set best ""
+  foreach net [buffer_tree $found] {
+    set loads [expr {[net_loads $net] + ([dict exists $added_loads [$net getName]] ? [dict get $added_loads [$net getName]] : 0)}]
+    set driver [net_driver $net]
+    if {$loads >= 8 || $driver eq "NULL"} {
+      continue
+    }
+    lassign [iterm_centre $driver] cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no net of $signal's buffer tree has room for another load"
+  }
+  dict incr added_loads [$best getName]
+  if {$best ne $found} {
+    puts [format "Tap %s on %s, %.0f um from %s" $signal [$best getName] [expr {$best_distance / $dbu}] [$inst getName]]
+  }
+  return $best
+}
+
 # Cut each used input from its tie and join it to its signal; unused inputs stay tied
 proc patch_net {signal} {
   global signals block
@@ -350,6 +410,7 @@ proc patch_net {signal} {
   }
   return [dict get $signals $signal]
 }
+set existing_signals [dict keys $signals]
 foreach {cell type inputs output} $patch {
   set inst [dict get $assigned $cell]
   regexp {^spare_([0-9]+)_} [$inst getName] -> group
@@ -359,6 +420,8 @@ foreach {cell type inputs output} $patch {
     $iterm disconnect
     if {$signal eq "high"} {
       set net [$block findNet spare_${group}_hi]
+    } elseif {$signal in $existing_signals} {
+      set net [tap_net $signal $inst]
     } else {
       set net [patch_net $signal]
     }
