@@ -312,6 +312,14 @@ later. Such a write may apply to that pulse or to the next one. Write them
 at least that long after a pulse start, or between pulses, to know which
 pulse takes them.
 
+Release 1.1 sets ``STATUS.faded`` (bit 4) when a record leaves with its fade
+bit at 1, so that you can poll one register instead of every quality byte.
+The flag is sticky. Write 1 to bit 4 to clear it, and read ``STATUS`` again
+before you act, since a fade that meets the clear keeps the flag set.
+``CONTROL.restart`` and BIST leave it alone, and ``rst_n`` clears it. On
+release 1.0 the bit reads 0 and a write of 1 to it does nothing, and ``ID``
+reads 0xDA5D0104 on both releases.
+
 Aligning positions
 ------------------
 
@@ -432,6 +440,13 @@ every chain is in the scan chain report of the hand-off. A load takes as many
 shift cycles as the longest chain. The SRAM macros are not in the chains, and
 BIST tests them.
 
+Release 1.1 adds the ``STATUS.faded`` flop without a scan input, because it
+is a spare ``sg13g2_dfrbpq_1`` of release 1.0. It stays off the chains, which
+keep their 7,238 flops and their order. Scan can neither load nor observe
+it, so its faults and those of the twelve spare gates around it (the set and
+clear logic and the read select in front of ``read_word[4]``) are not tested
+by scan. The bench and the netlist simulations exercise them.
+
 The two clock muxes are plain multiplexers. Change ``test_mode`` only while
 ``rst_n`` is low, so that a glitch on either clock tree meets flops held in
 reset.
@@ -440,8 +455,8 @@ Metal-only ECO
 --------------
 
 Spare groups are placed over the whole core for a change in the metal layers
-alone, and every standard cell lies within 150 um of a complete group. Each
-group N holds ten cells, whose outputs are left open:
+alone. In release 1.0 every standard cell lies within 150 um of a complete
+group. Each group N holds ten cells, whose outputs are left open:
 
 .. list-table::
    :header-rows: 1
@@ -471,31 +486,58 @@ group N holds ten cells, whose outputs are left open:
      - ``sg13g2_dfrbpq_1``
      - D and CLK on ``spare_N_lo``, RESET_B on ``spare_N_hi``
 
-A layout engineer makes the change in these steps:
+Release 1.1 was made this way, by scripts that ``make signoff`` runs on
+release 1.0's final database (``eco/``). Use them as the pattern for the
+next change:
 
-1. Take the spare list written with the layout you change, and mark the
-   spare cells that earlier changes have used.
-2. Find the cells that the change connects to, and pick the nearest group
-   in the spare list that has the free cells you need. The list gives the
-   lower-left corner of each cell in um, as in DEF.
-3. On each input of a spare cell that you use, cut the wire from the tie net
-   (``spare_N_lo`` or ``spare_N_hi``). Leave the tie cells in place, since
-   they still hold the unused inputs.
-4. Route the new connections on Metal1 to Metal5 only. TopMetal1 and
-   TopMetal2 carry the power grid and the bond pads, and the project's
-   floorplan check fails on any signal wire above Metal5. Fix an antenna violation on a new
-   wire with a jump to a higher metal layer, never with a diode, which would
-   change the base layers.
-5. Make the same change in the netlist, so that LVS compares the layout with
-   it. A spare flop that you use is outside the scan chains, and its clock
-   pin adds a load to the clock tree.
-6. Stream the layout and add the seal ring and fill as the finish stage
-   does. Then compare every layer below Metal1 with the released GDS. The
-   XOR must be empty.
-7. Rerun the sign-off: the sign-off command at every mode and corner, with
-   DRC, LVS, antennas, density and timing on new parasitics, and the own
-   layout checks. Write the hand-off views again, so that the netlist,
-   parasitics, timing models and spare list match the changed layout.
+1. Rebuild release 1.0's final database from this checkout. ``make finish
+   views`` does it, and ``make check-start`` compares the rebuilt start with
+   the release: the spare list and pinout equal the committed
+   ``doc/spares.csv`` and ``doc/pinout.csv``, and the DEF has the release's
+   SHA-256.
+2. Write the RTL change as a patch in ``eco/`` (``make eco-sources`` applies
+   it to a copy of ``rtl/``), and synthesize the new RTL with release 1.0's
+   synthesis script (``make eco-synth``). That netlist is the reference of
+   the equivalence check.
+3. Compare the two synthesized netlists register by register (``make
+   eco-compare``). For release 1.1 the comparison found one new register,
+   ``faded_flag``, and one changed one, ``read_word[4]``, and nothing else.
+4. Write the changed registers' next-state logic as spare gates
+   (``eco/patch.tcl``). Reuse decodes that release 1.0 already makes, and
+   let the script check each one against its function. Put each gate on
+   the free spare of its type nearest to the logic it joins, and count an
+   unused group 150 um farther, so that the patch takes few groups.
+5. Tap an existing signal on the net of its buffer tree nearest to the gate
+   that has fewer than eight loads, because Liberty's fanout limit of 8
+   holds. On the first trial the core reset and ``read_event_n`` took a
+   ninth load where they were first found, and the sign-off electrical
+   check failed.
+6. Clock a spare flop from a core tree leaf with fewer than eight sinks that
+   is not on the path to the latest sink of release 1.0, and take its reset
+   from the core reset net of a neighbouring register. The flop has no scan
+   input and stays off the chains.
+7. Cut each used input from its tie net and leave unused inputs tied. Move
+   no cell and no fill cell. Route only the nets whose pins changed, on
+   Metal2 to Metal5 with Metal1 for pin access, and mend an antenna
+   violation with a jump to a higher layer, never with a diode.
+8. Repeat a wire longer than 400 um with an inverter pair of one group
+   halfway. In release 1.1 the set term runs 627 um from the unwrap to the
+   SPI registers.
+9. Stream the layout with seal ring and fill as the finish stage does, and
+   compare every layer and datatype of the GDS with the released one
+   (``make check-masks``). Only Metal1 to Metal5 and Via1 to Via4 may
+   differ.
+10. Write the views again and mark the used spares (``make eco-views``,
+    ``doc/spares_1_1.csv``), and sign off with the release's configuration,
+    which holds the base layers, placement, pins and outline to the start
+    and TopMetal1, TopMetal2 and their vias to the release
+    (``signoff/das_demod_1_1.toml``, ``[frozen]``).
+
+The patch uses four groups (79, 87, 88 and 95). Counted over the complete
+groups that no change has used, the spare reach after release 1.1 is
+beyond 150 um for part of the core around them (Layout figures), so the
+next change there must use groups farther away or take cells from the
+groups that release 1.1 opened.
 
 Layout figures
 --------------

@@ -46,7 +46,7 @@ $(ECO_STAGES)/patched.odb: $(FLOW_STAGES)/final.gds $(ECO_STAGES)/reports/change
 	$(ECO_OPENROAD) eco/patch.tcl > $(FLOW_LOGS)/eco_patch.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_patch.log; exit 1)
 	@tail -3 $(FLOW_LOGS)/eco_patch.log
 
-$(ECO_STAGES)/final.gds: $(ECO_STAGES)/patched.odb eco/finish.tcl flow/stream_gds.py flow/fill_gds.py
+$(ECO_STAGES)/final.gds: $(ECO_STAGES)/patched.odb eco/finish.tcl eco/base_fill.py flow/stream_gds.py flow/fill_gds.py
 	$(ECO_OPENROAD) eco/finish.tcl > $(FLOW_LOGS)/eco_finish.log 2>&1 || (tail -20 $(FLOW_LOGS)/eco_finish.log; exit 1)
 	@tail -3 $(FLOW_LOGS)/eco_finish.log
 

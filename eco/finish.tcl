@@ -34,9 +34,14 @@ exec klayout -n sg13g2 -zz -r $kit_scripts/sealring.py \
   -rd input=$stage_dir/final_nofill.gds -rd output=$stage_dir/final_sealed.gds >@ stdout 2>@ stderr
 exec klayout -zz -r $project_dir/flow/fill_gds.py \
   -rd in_file=$stage_dir/final_sealed.gds -rd out_file=$stage_dir/final_filled.gds >@ stdout 2>@ stderr
+
+# Keep release 1.0's Activ and GatPoly fill: fill_gds.py places its tiles
+# clear of via cells too, and on the first patched GDS six tiles moved
+exec klayout -zz -r $project_dir/eco/base_fill.py -rd in_file=$stage_dir/final_filled.gds \
+  -rd release_file=$build_dir/base/final.gds -rd out_file=$stage_dir/final_based.gds >@ stdout 2>@ stderr
 exec klayout -n sg13g2 -zz -r $kit_scripts/filler.py -rd output_file=$stage_dir/final.gds \
-  -rd no_activ $stage_dir/final_filled.gds >@ stdout 2>@ stderr
-file delete $stage_dir/final_sealed.gds $stage_dir/final_filled.gds
+  -rd no_activ $stage_dir/final_based.gds >@ stdout 2>@ stderr
+file delete $stage_dir/final_sealed.gds $stage_dir/final_filled.gds $stage_dir/final_based.gds
 stage_done "seal ring and fill" $start
 
 exec klayout -zz -r $project_dir/flow/routed_image.py -rd gds=$stage_dir/final_nofill.gds \
