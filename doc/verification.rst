@@ -139,9 +139,13 @@ each. The output is written to ``build/final_checks/VARIANT/``.
      - at least 5%
      - every fourth decap cell removed (4.09%)
    * - ``check-layout`` (``DECAP AND SPARE``)
-     - distance from the centre of every other standard cell to the centre of the nearest complete spare group
+     - distance from the centre of every other standard cell to the centre of the nearest complete spare group that no change has used (a used spare counts as a standard cell)
      - at most 150 um
      - the spare group nearest the core centre removed (424 cells beyond, up to 197 um)
+   * - ``check-masks`` (``MASK CHECK``)
+     - flat XOR of every layer and datatype of two GDS files, fill and texts included. Only Metal1 to Metal5 and Via1 to Via4 may differ
+     - no other layer changed
+     - a 1 um Activ square added to release 1.0's GDS (``make check-masks-fault``, ``Activ.drawing 1/0``)
    * - ``check-tm2`` (``TM2 SPACING``)
      - space between TopMetal2 lines (GDS 134/0, straps and ring included) where one line is wider than 5 um and their facing edges run side by side for more than 50 um, the kit's recommended rule TM2.bR
      - at least 5 um
@@ -159,6 +163,14 @@ figures differ from those on the sign-off parasitics by less than 0.1 ns.
 
 ``make final-check-faults`` builds each bad input of the table from the final
 database or GDS and passes only if every check ends with its FAIL line.
+``make check-masks-fault`` does the same for the mask check, which
+``make signoff`` runs between release 1.0's and release 1.1's GDS.
+
+Two more scripts serve the ECO of release 1.1. ``eco/compare_registers.py``
+compares two synthesized netlists register by register on 4,096 random
+patterns, which is a signature and not a proof. ``make check-start`` compares
+the rebuilt release 1.0 database with the release through its spare list,
+pinout and DEF checksum.
 
 Results of the closure run
 --------------------------

@@ -77,3 +77,16 @@ check-start:
 	cmp doc/pinout.csv $(FLOW_BUILD)/base/views/pinout.csv
 	cd $(FLOW_BUILD)/base && sha256sum -c $(CURDIR)/eco/release_1_0.sha256
 	@echo "START CHECK PASS: the rebuilt start gives release 1.0's spare list, pinout and DEF"
+
+# The comparison on a bad input: release 1.1's netlist with the D input of
+# overrun_flag tied to 0 must show that register too
+.PHONY: eco-compare-fault
+eco-compare-fault: $(BASE_SYNTH) $(ECO_SYNTH)
+	@mkdir -p build/eco/faults
+	awk -v zero="1'b0" '/overrun_flag\$$_DFF/ { hit = 1 } hit && /\.D\(/ { sub(/\.D\([^)]*\)/, ".D(" zero ")"); hit = 0 } { print }' \
+	  $(ECO_SYNTH) > build/eco/faults/overrun_tied.v
+	$(PYTHON) eco/compare_registers.py $(BASE_SYNTH) build/eco/faults/overrun_tied.v build/eco/faults/changed.txt \
+	  > build/eco/faults/compare.log 2>&1
+	@grep -v '^#' build/eco/faults/changed.txt
+	@grep -q '^changed u_core.u_spi_regs.overrun_flag$$' build/eco/faults/changed.txt && \
+	  echo "eco-compare-fault PASS: the comparison found the register whose input was tied"
