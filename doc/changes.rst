@@ -38,4 +38,6 @@ that only those masks are made again. A spare flop has no scan input, which
 is why the new flop is not on a scan chain.
 
 ``make eco-sources`` writes the sources of release 1.1, the RTL and
-testbench of release 1.0 with the patches in ``eco/`` applied.
+testbench of release 1.0 with the patches in ``eco/`` applied. Release 1.1
+is the design, flow and views of commit bc59c98, signed off on run
+``rel11``.

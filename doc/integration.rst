@@ -542,46 +542,57 @@ groups that release 1.1 opened.
 Layout figures
 --------------
 
-These figures come from run close3, ``make signoff`` of the current flow
-in a clean checkout on the RTL of the freeze, which the sign-off command
-passed (SIGNOFF PASS, sign-off at commit b0720f8).
+These figures come from the runs that the sign-off command passed: run
+close3 for release 1.0 (sign-off at commit b0720f8) and run rel11 for
+release 1.1 (sign-off at commit bc59c98), each ``make signoff`` in a clean
+checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.0
+     - release 1.1
      - limit
    * - host outputs into 10 pF, setup and hold margin
      - setup +2.67 ns at the slow corner, hold +0.12 ns at the fast corner (the flow's clock report after the ECO)
+     - every port budget passes in sign-off (the same output paths)
      - 0 ns
    * - clock insertion from the ``adc_clk`` pad, latest, operation at the slow corner
+     - 3.48 ns
      - 3.48 ns
      - 3.5 ns
    * - clock insertion from the ``scan_clk`` pad, test modes at the slow corner
      - 3.27 ns
+     - 3.28 ns
      - 3.5 ns
    * - worst hold margin inside the chip
      - +0.050 ns at the fast corner, in operation and in the test modes
+     - +0.050 ns
      - 0 ns
    * - worst setup margin, operation at the slow corner
+     - +0.113 ns
      - +0.113 ns
      - 0 ns
    * - static IR drop of the core supply
      - 0.54% (6.5 mV) at 110.0 mW of workload power
+     - 0.54% (6.5 mV) at 109.9 mW
      - 1.6%
    * - scan chain lengths
      - chains 0 and 1 with 1,810 flops, chains 2 and 3 with 1,809
+     - the same chains
      - balanced
    * - spare groups in the committed spare list
      - 128, every cell within 142.9 um of one
+     - 124 complete and unused, 1,046 cells beyond 150 um of them, farthest 231.4 um (``doc/spares_1_1.csv``)
      - every cell within 150 um of a group
 
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout to
-``build/flow/VARIANT/views/``:
+``make views`` writes the views of release 1.0's final layout to
+``build/flow/base/views/``, and ``make eco-views`` writes release 1.1's to
+``build/flow/eco/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -601,7 +612,9 @@ Hand-off views
    * - ``pinout.csv``
      - every pad of the ring, one row each (committed as ``doc/pinout.csv``)
    * - ``spares.csv``
-     - every spare cell with its place and tie connections, for a metal-only change (committed as ``doc/spares.csv``)
+     - every spare cell with its place and tie connections, for a metal-only change (release 1.0's committed as ``doc/spares.csv``)
+   * - ``spares_1_1.csv``
+     - release 1.1 only: the same list with the net and driver of each input and the state of each cell, ``free`` or ``used by`` its patch cell (committed as ``doc/spares_1_1.csv``)
 
 The pinout lists the 55 pads counter-clockwise from the south-west corner,
 with positions on a side counted in the same direction. Its columns are the
@@ -614,8 +627,9 @@ and the tie cell that drives it, and a row for each tie cell's output. Its
 other columns are the group, instance, cell, placement point in um (the
 lower-left corner, as in DEF) and orientation.
 
-The GDS with seal ring and fill is ``build/flow/VARIANT/final.gds``, and the
-scan chains in order are in ``build/flow/VARIANT/reports/scan_chains.txt``.
+The GDS with seal ring and fill is ``build/flow/base/final.gds`` for release
+1.0 and ``build/flow/eco/final.gds`` for release 1.1, and the scan chains in
+order, the same in both, are in ``build/flow/base/reports/scan_chains.txt``.
 The kit's extraction rules hold one nominal model, so the slow and fast
 SPEF files scale its capacitance by 1.12 and 0.88 (``flow/extract.tcl``),
 the factors that the sign-off command states for those corners; resistance

@@ -200,3 +200,11 @@ gave:
      - pass, 5.45% decap (69,600 um2), every cell within 142.9 um of one of 128 spare groups
    * - TM2.bR
      - pass, no pair of lines closer than 5 um
+
+On run ``rel11`` (release 1.1, ``make signoff`` in a fresh clone, sign-off
+at commit bc59c98) the same checks on release 1.1's final netlist and
+layout gave the same results, but for clock insertion (3.479 ns for
+``adc_clk``, 3.276 ns for ``scan_clk``) and the spare cells: counted over
+the 124 complete groups that the ECO left unused, 1,046 cells lie beyond
+150 um, the farthest 231.4 um, so ``DECAP AND SPARE`` failed there (decap
+5.45%). The start check and the mask check passed (``runs/release_1_1.rst``).

@@ -259,6 +259,47 @@ detailed placement, standard cells and macros.
      - 0 counted (726 Pad.fR in I/O cells)
      - 2,927,187
 
+   * - eco1
+     - 7fa41e6 with the 1.1 patch
+     - release 1.1's patch on ``close3``'s final database, nearest spares, four threads
+     - patch routed, then stopped before writing its database
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     -
+   * - eco2
+     - 7fa41e6 with the 1.1 patch
+     - the patch on four groups, four threads
+     - GDS; sign-off groups run one at a time
+     - +0.113 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 router violations; electrical and own mask check failed
+     - 2,927,187
+   * - eco3
+     - 7fa41e6 with the 1.1 patch
+     - taps within the fanout limit, release 1.0's Activ and GatPoly fill
+     - GDS; electrical, slack and clock insertion run
+     - +0.113 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 router violations
+     - 2,927,187
+   * - rel11
+     - 7fa41e6 with the 1.1 patch
+     - ``make finish views`` in a fresh clone of ab4f8e4, then ``make signoff --record`` at bc59c98, eight threads
+     - SIGNOFF PASS, 31 checks with ``frozen``; own checks pass but spare reach
+     - +0.113 (sign-off)
+     - 0
+     - +0.050 (sign-off, every mode)
+     - 0
+     - 0 counted
+     - 2,927,187
+
 Records
 -------
 
@@ -280,3 +321,7 @@ Records
 * ``pad_rules.rst``: the Pad.fR markers at the bond pads.
 * ``release_1_0.rst``: release 1.0, its verdicts, figures and what was not
   run or not checked.
+* ``eco_1_1.rst``: the ECO of release 1.1, its trials ``eco1`` to ``eco3``
+  and the release run ``rel11``.
+* ``release_1_1.rst``: release 1.1, its verdicts, frozen figures, masks
+  changed, spares used and what was not run or not checked.

@@ -62,3 +62,37 @@ instance in the top cell. Via cells are instances there, so rerouted wires
 moved six tiles. The ECO's finish now takes the release's tiles
 (``eco/base_fill.py``). Release 1.0's flow is unchanged, since its fill is
 released as it is.
+
+Release run rel11
+-----------------
+
+``make signoff`` at eight threads ran the same stages on the rebuilt start
+(``runs/release_1_1.rst``). The register comparison gave the same two
+registers, the patch took the same 13 spare cells and taps as ``eco3``,
+and routed in 5.5 min with 96, 5, 2 and 0 violations over the router's
+passes and no antenna violation. The figures against ``eco2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco2
+     - rel11
+   * - electrical
+     - 19 of 28, fanout 9 on two nets
+     - 28 of 28
+   * - own mask check
+     - Activ and GatPoly fill changed
+     - only Metal1 to Metal5, Via1 to Via4 and their fill
+   * - nets rerouted (``frozen``)
+     - 31
+     - 29
+   * - setup, hold
+     - +0.113 ns, +0.050 ns
+     - +0.113 ns, +0.050 ns
+   * - clock insertion, ``adc_clk``, slow (own check)
+     - not run
+     - 3.479 ns
+
+What was not run: the strict antenna deck probe of release 1.0 is a probe
+outside ``make signoff`` (``runs/release_1_1.rst``).

@@ -15,3 +15,19 @@ das_demod,setup_slack_ns,0.113024
 das_demod,synth_cells,145239
 das_demod,timed_endpoints,74189
 das_demod,wire_length_um,3.26662e+06
+das_demod_1_1,bench_latency_cycles,43
+das_demod_1_1,bench_latency_spread_cycles,0
+das_demod_1_1,bench_position_cycles,8
+das_demod_1_1,cell_area_um2,1.27783e+06
+das_demod_1_1,core_area_um2,5.53582e+06
+das_demod_1_1,die_area_um2,9.54275e+06
+das_demod_1_1,excepted_endpoints,1164
+das_demod_1_1,exceptions,25
+das_demod_1_1,hold_slack_ns,0.050097
+das_demod_1_1,max_delays_ns,14
+das_demod_1_1,period_ns,10
+das_demod_1_1,power_mw,109.869
+das_demod_1_1,setup_slack_ns,0.113039
+das_demod_1_1,synth_cells,145926
+das_demod_1_1,timed_endpoints,74195
+das_demod_1_1,wire_length_um,3.26947e+06

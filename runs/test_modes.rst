@@ -72,3 +72,17 @@ the mux's ``spi_sck`` input delay the SPI flops in operation alone, lent by
 
 What was not checked here: the port skew itself comes from sign-off on the
 routed chip (``runs/signoff.rst``), not from these placement estimates.
+
+Release 1.1
+-----------
+
+The ``STATUS.faded`` flop of release 1.1 is the spare ``spare_79_flop``, an
+``sg13g2_dfrbpq_1`` without a scan input, wired by the metal-only ECO. It is
+on no chain, and the four chains keep the 7,238 flops and the order of
+release 1.0, so the scan shift simulation of release 1.1 uses release 1.0's
+chain report. Scan cannot load or observe the flop, so stuck-at faults of
+the flop and of the twelve spare gates between it and the scan flops
+(``read_word[4]`` takes its value through the new read select) are not
+tested by scan. The flop is clocked from a core tree leaf, so ``scan_clk``
+clocks it in the test modes like every other flop, and the timing of the
+test modes covers its paths.
