@@ -11,73 +11,87 @@ bytes per position: the unwrapped phase and a quality byte. Ten SRAM macros
 hold the previous pulse's samples and the phase accumulators, and a 55-pad ring
 surrounds the core.
 
-![Routed chip, run close3](runs/routed.png)
+![Routed chip, run rel11](runs/routed.png)
 
-Routed chip (run `close3`): history macros in the north and south rows,
-phase macros in the east column, the logic band between them with the
+Routed chip of release 1.1 (run `rel11`, with release 1.0's placement):
+history macros in the north and south rows, phase macros in the east column, the logic band between them with the
 channelizer next to the ADC pads in the west and the unwrap and framer
 between the phase macros next to the output pads in the east.
 
 ## Status
 
-Signed off. Run `close3`, `make signoff SIGNOFF_ARGS=--record` in a fresh
-clone at eight flow threads, ended `SIGNOFF PASS das_demod: 29 passed`
-(not applicable: lock, frozen, levels, faults, record), and every own check
-of `make signoff` passed. Its sign-off ran at commit b0720f8. The clone
-began at a487ce2 and was moved to 99922df before the ECO and to b0720f8
-before the sign-off step; no stage that had run reads a file that these
-commits changed, so every stage ran the flow of b0720f8 (`runs/closure.rst`,
-The closure run close3). The test command passed 6 of 6 steps in a fresh
-clone of b0720f8 with an empty HOME.
-Release 1.0 is the design, flow and views of commit b0720f8: `signoff run
-signoff/das_demod.toml --release` on `close3`'s build, with the locked
-limits compared, ended `SIGNOFF PASS das_demod: 31 passed` (not applicable:
-frozen, levels, faults). Commits after b0720f8 change documents and records
-only. The release record is `runs/release_1_0.rst`.
+Release 1.1 adds `STATUS.faded` (bit 4), a sticky summary of the records'
+fade flags, as a metal-only ECO on release 1.0's spare cells
+(`doc/changes.rst`). Its RTL and testbench are patches in `eco/` on the
+frozen sources of release 1.0, which stay in `rtl/` and `tb/` so that
+`make` rebuilds release 1.0's database, the start of the ECO.
 
-RTL freeze is declared at commit 7fa41e6: the RTL and testbench have not
-changed since, coverage is 100% of lines and 99.4% of branches, and CI runs
-coverage. Later RTL changes need a reason from a report, a review or a
-failing test. `signoff/pending` is empty.
+Release 1.1 is signed off. It is the design, flow and views of commit
+bc59c98, and later commits change documents and records only. Run `rel11`:
+a fresh clone of ab4f8e4 built release 1.0's final database and views
+(`make finish views`, eight flow threads), was moved to bc59c98, whose later
+commits change none of those stages' inputs, and ran `make signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=8`. The rebuilt start gave release 1.0's
+DEF, spare list and pinout (`make check-start`), the ECO changed no cell (0
+added, removed, resized or moved, 29 nets rerouted), and the sign-off command
+ended `SIGNOFF PASS das_demod_1_1: 31 passed` (not applicable: levels,
+faults, record), with `frozen` applicable and passing. Every own check
+passed except the spare reach, which is listed in `signoff/pending`.
+`signoff run signoff/das_demod_1_1.toml --release` on `rel11`'s build, with
+the locked limits compared, ended `SIGNOFF PASS das_demod_1_1: 32 passed`
+(not applicable: levels, faults). The test command passed 6 of 6 steps in a
+fresh clone of 941c062 with an empty HOME. The release record is
+`runs/release_1_1.rst`, and the ECO's trials are in `runs/eco_1_1.rst`.
 
-Open, with the sign-off passed:
+Release 1.0 is the design, flow and views of commit b0720f8, signed off on
+run `close3` (`runs/release_1_0.rst`). RTL freeze was declared at commit
+7fa41e6, and `rtl/` and `tb/` have not changed since. Release 1.1's RTL
+change is `eco/rtl.patch`, made for the specification change to 1.1.
 
-* Size: 73,797 logic cells against the plan's 31,000 (below).
-* `adc_clk`'s clock insertion keeps 23 ps to its 3.5 ns limit on `close3`.
+Open:
+
+* Spare reach after the ECO: counted over the 124 complete groups that no
+  change has used, 1,046 cells lie beyond 150 um (farthest 231.4 um, around
+  groups 79, 87, 88 and 95). Release 1.0 had 142.9 um over 128 groups.
+* Size: 74,265 logic cells in release 1.1's sign-off (73,797 in release
+  1.0) against the plan's 31,000 (below).
+* `adc_clk`'s clock insertion keeps 21 ps to its 3.5 ns limit.
 * The Pad.fR markers inside the I/O cells stand (below).
+* The `STATUS.faded` flop and its twelve gates are off the scan chains, so
+  scan does not test them (`doc/integration.rst`, Test mode).
 
 ## Targets
 
-Figures come from run `close3` (sign-off at commit b0720f8) judged by
-`signoff` and by the own checks of `make signoff`, unless the row names
-another run.
+Release 1.0 figures come from run `close3` (sign-off at commit b0720f8) and
+release 1.1 figures from run `rel11` (sign-off at commit bc59c98), judged by
+`signoff` and by the own checks of `make signoff`.
 
-| target | limit | measured | state |
-|---|---|---|---|
-| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.113 ns (CORDIC, after eight clock skew buffers in the ECO) | met |
-| hold, fast corner | 50 ps uncertainty | +0.050 ns in operation, shift and capture | met |
-| SPI SCK | 25 MHz asynchronous, 16 ns in, 20 ns out | spi_sck setup +0.90 ns (slow, ECO extraction), spi_miso output slack 11.5 ns; every port budget passes in sign-off | met |
-| ADC input and host output budgets | 4.5 ns in, 4.0 ns out | host outputs: setup +2.67 ns (slow), hold +0.12 ns (fast), the flow's clock report after the ECO; every port budget passes in sign-off | met |
-| clock insertion delay from the pad | at most 3.5 ns | 3.477 ns latest for `adc_clk` in operation, 3.274 ns for `scan_clk` in shift and capture (slow), own check | met |
-| scan shift | 25 MHz, chains balanced | four chains of 1,810/1,810/1,809/1,809 flops, shifted at 25 MHz on the final netlist; port skew 0.38 ns (limit 1.2) | met |
-| latency, last sample to first byte | fixed, at most 47 cycles | 43 cycles, spread 0 (RTL and both netlists) | met |
-| position rate | one position every 8 cycles | 8 cycles | met |
-| core outline | about 1.3:1 at 53% | 2,682.24 x 2,063.88 um (1.30:1), 52.9% | met |
-| die area | at most 9,550,000 um2 (the outline of the RTL freeze) | 3,413 x 2,796 um = 9,542,748 um2 | met |
-| static IR drop | 1.6% at the workload's power | 0.54% (6.5 mV) at 110.0 mW | met |
-| decap | at least 5% of standard-cell area | 5.45% (69,600 um2) | met |
-| spare cells | within 150 um of every cell | 142.9 um worst, 128 groups | met |
-| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no pair closer | met |
-| signal routing | Metal1 to Metal5 (own check: `scripts/check_floorplan.tcl` on the final database, failing on a copy with a TopMetal1 wire in `make final-check-faults`) | no signal or clock wire above Metal5 (floorplan and scan check on the final database passed); the 35 ports are bond pads on TopMetal2 | met (own check) |
-| GDS | DRC and LVS clean, no antenna violations, density | DRC 0 markers counted (726 Pad.fR inside the I/O cells, see below); LVS 25 of 25; antennas pass | met |
-| SRAM pin slew and load | Liberty limits | within every limit (sign-off electrical, 28 of 28 items) | met |
-| size | about 31,000 cells | 73,797 logic cells; the sign-off size check passes at its limit of 93,000 | not met: the plan's unit estimates were about half of what the units need at 100 MHz (`runs/synthesis.rst`) |
+| target | limit | release 1.0 (`close3`) | release 1.1 (`rel11`) | state |
+|---|---|---|---|---|
+| core clock setup, slow corner | 10 ns, 0.3 ns uncertainty, 5% OCV | +0.113 ns | +0.113 ns | met |
+| hold, fast corner | 50 ps uncertainty | +0.050 ns, every mode | +0.050 ns, every mode | met |
+| SPI SCK | 25 MHz asynchronous, 16 ns in, 20 ns out | every port budget passes | every port budget passes | met |
+| ADC input and host output budgets | 4.5 ns in, 4.0 ns out | every port budget passes | every port budget passes | met |
+| clock insertion delay from the pad | at most 3.5 ns | 3.477 ns `adc_clk`, 3.274 ns `scan_clk` (slow, own check) | 3.479 ns `adc_clk`, 3.276 ns `scan_clk` (slow, own check) | met |
+| scan shift | 25 MHz, chains balanced | 1,810/1,810/1,809/1,809 flops; port skew 0.38 ns | the same chains; port skew 0.38 ns | met |
+| latency, last sample to first byte | fixed, at most 47 cycles | 43 cycles, spread 0 | 43 cycles, spread 0 | met |
+| position rate | one position every 8 cycles | 8 cycles | 8 cycles | met |
+| core outline | about 1.3:1 at 53% | 2,682.24 x 2,063.88 um (1.30:1), 52.9% | unchanged | met |
+| die area | at most 9,550,000 um2 | 9,542,748 um2 | unchanged | met |
+| static IR drop | 1.6% at the workload's power | 0.54% (6.5 mV) at 110.0 mW | 0.54% (6.5 mV) at 109.9 mW | met |
+| decap | at least 5% of standard-cell area | 5.45% | 5.45% | met |
+| spare cells | within 150 um of every cell | 142.9 um worst, 128 groups | 1,046 cells beyond 150 um of the 124 unused groups, 231.4 um worst | not met in 1.1 (pending) |
+| TopMetal2 wide-line spacing (TM2.bR) | 5 um | no pair closer | no pair closer | met |
+| signal routing | Metal1 to Metal5 (own floorplan check) | no wire above Metal5 | no wire above Metal5 | met (own check) |
+| GDS | DRC and LVS clean, no antenna violations, density | DRC 0 counted (726 Pad.fR in I/O cells), LVS 25 of 25, antennas pass | DRC 0 counted (the same 726 Pad.fR), LVS 25 of 25, antennas pass | met |
+| metal-only change | base layers, placement and top metals as released | not applicable | `frozen` 9 of 9; own mask check: 13 of 57 GDS layers changed, all on Metal1 to Metal5 and Via1 to Via4 | met |
+| size | about 31,000 cells | 73,797 logic cells | 74,265 logic cells | not met (`runs/synthesis.rst`); the sign-off size check passes at 93,000 |
 
 ## Pad exit markers
 
 The kit's main DRC deck reports 726 markers of its recommended rule Pad.fR,
 "Min. recommended Metal(n), TopMetal1, TopMetal2 exit length" of 7.00 um
-(SG13G2 Layout Rules, section 6.9), on the GDS of runs `gap`, `close2` and `close3`. Every marker lies
+(SG13G2 Layout Rules, section 6.9), on the GDS of runs `gap`, `close2`, `close3` and `rel11`. Every marker lies
 inside an I/O cell, 3 to 7 um from the edge where the kit's bond pad abuts
 it, because the cell's pad pin is only 3 um deep there. The bond pads sit at
 the kit's own offset, and clips of the six pad cells with that bond pad give
@@ -87,18 +101,21 @@ counts per cell and the offsets tried.
 
 ## Verification
 
-The testbench `tb/das_demod_tb.sv` checks every output byte against the
-bit-exact reference model `model/das_model.py` in twelve runs (3 s together).
-Under the sign-off command, bench, coverage (100% of lines, 99.4% of
-branches), mutants (28 of 30 and 17 of 20 caught; `doc/verification.rst`
-explains the survivors), equivalence and gate-level simulation of the
-synthesized and routed netlists pass. The project's own checks
-(`doc/verification.rst`, Own layout checks) shift all four scan chains on
-the final netlist, run BIST over SPI with the kit's SRAM models and with a
-faulty one of our own, check that no output is unknown after reset, and
-measure clock insertion, decap share, spare reach and TM2.bR on the final
-layout. Each was shown failing on a bad input (`make check-faults`,
-`make final-check-faults`).
+The testbench checks every output byte against the bit-exact reference
+model `model/das_model.py` in twelve runs. Release 1.1's testbench
+(`tb/das_demod_tb.sv` with `eco/tb.patch`) adds the `faded` case and the
+`STATUS.faded` checks to its `fade` run, including a clear swept across the
+last fading record of a pulse. Under the sign-off command, bench, coverage,
+mutants, equivalence with the resynthesized 1.1 RTL and gate-level
+simulation of the synthesized and routed netlists pass (`doc/verification.rst`).
+The project's own checks shift all four scan chains on the final netlist,
+run BIST over SPI with the kit's SRAM models and with a faulty one of our
+own, check that no output is unknown after reset, measure clock insertion,
+decap share, spare reach and TM2.bR on the final layout, compare the rebuilt
+start with release 1.0, and XOR every mask of release 1.1's GDS with release
+1.0's. Each was shown failing on a bad input (`make check-faults`,
+`make final-check-faults`, `make check-masks-fault`,
+`make eco-compare-fault`).
 
 ## Required tools
 
@@ -106,51 +123,62 @@ layout. Each was shown failing on a bad input (`make check-faults`,
   Only its SIGNOFF PASS counts as signed off.
 * OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
   Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
-* Python 3 with numpy for the reference model.
+* Python 3 with numpy for the reference model, and GNU patch for the sources of release 1.1.
 
 ## Test command
 
     bash .ci/run
 
-It runs the model's self-checks, checks the committed test cases against
-their generator, runs lock, design, bench, coverage and mutants under
-`signoff`, builds the chip through global placement, and runs
-`signoff run --early` and the floorplan and scan check on the placed database
-(about 15 minutes).
+It installs what it uses (make, git, python3, patch, numpy), runs the
+model's self-checks, checks the committed test cases against their
+generator, runs lock, design, bench, coverage and mutants of release 1.1
+under `signoff`, builds release 1.0's chip through global placement, and
+runs `signoff run --early` and the floorplan and scan check on the placed
+database.
 
 ## Building
 
-    make cases       # test cases from the reference model
-    make bench       # lock, design and bench under signoff
-    make place       # synthesis through detailed placement
-    make groute      # global route and placed timing
-    make finish      # clock tree, routing, ECO, GDS with seal ring and fill
-    make views       # hand-off views: netlists, LEF, SDC, SPEF, Liberty, doc/pinout.csv, doc/spares.csv
-    make signoff     # all of the above, the sign-off command and the own checks
+    make cases         # test cases from the reference model
+    make bench         # lock, design and bench of release 1.0 under signoff
+    make eco-function  # lock, design, bench, coverage and mutants of release 1.1
+    make place         # synthesis through detailed placement
+    make groute        # global route and placed timing
+    make finish        # clock tree, routing, ECO, GDS: release 1.0's final database
+    make views         # release 1.0's hand-off views
+    make eco-finish    # release 1.1: RTL patch, synthesis, register comparison, patch on release 1.0's database, GDS
+    make eco-views     # release 1.1's hand-off views and spare list
+    make signoff       # all of the above, the sign-off command on release 1.1 and the own checks
+    make signoff-1.0   # the sign-off command and own checks on release 1.0
 
-`make signoff` took 2 hours 10 minutes on eight threads (`FLOW_THREADS=8`,
-run `close3`): 45 minutes to the ECO, 11 for GDS and views, 70 for the
-sign-off command (its DRC) and 4 for the netlist simulations and own checks.
+`make signoff` of run `rel11` took about 2 hours 55 minutes on eight
+threads, beside other runs: 56 minutes to release 1.0's final database and
+views, 21 for the ECO, its GDS and release 1.1's views, 74 for the sign-off
+command (its DRC), and 18 for the netlist simulations, the own layout checks
+and the mask check.
 
 ## Hand-off views
 
-`make views` (run by `make signoff`) writes every view from the final
-database into `build/flow/base/views/`; `make finish` writes the GDS. Only
-the pinout and the spare list are committed, and the sign-off run's
-`rebuilt` check holds them to the built ones (close3: 2 of 2).
+`make eco-views` (run by `make signoff`) writes every view of release 1.1
+from its final database into `build/flow/eco/views/`, and `make eco-finish`
+writes its GDS. `make views` does the same for release 1.0 in
+`build/flow/base/`. Only the pinout and the spare lists are committed, and
+the sign-off run's `rebuilt` check holds the pinout and release 1.1's spare
+list to the built ones.
 
-| view | file | built by |
+| view | file in `build/flow/eco/` | built by |
 |---|---|---|
-| GDS with seal ring and fill, the one sign-off judges | `build/flow/base/final.gds` | `make finish` |
-| netlists without and with supply pins | `das_demod.v`, `das_demod_pg.v` | `make views` |
-| LEF abstract (die, bond pads as pins, obstructions) | `das_demod.lef` | `make views` |
-| Liberty timing models, each corner in an OpenROAD run of its own | `das_demod_{slow,typ,fast}.lib` | `make views` |
-| SPEF at each corner | `das_demod_{slow,typ,fast}.spef` | `make views` |
-| SDC of each mode | `das_demod_{func,shift,capture}.sdc` | `make views` |
-| pinout, 55 pads in ring order | `pinout.csv`, committed as `doc/pinout.csv` | `make views` |
-| spare cells with their tie nets and places | `spares.csv`, committed as `doc/spares.csv` | `make views` |
+| GDS with seal ring and fill, the one sign-off judges | `final.gds` | `make eco-finish` |
+| netlists without and with supply pins | `views/das_demod.v`, `views/das_demod_pg.v` | `make eco-views` |
+| LEF abstract (die, bond pads as pins, obstructions) | `views/das_demod.lef` | `make eco-views` |
+| Liberty timing models, each corner in an OpenROAD run of its own | `views/das_demod_{slow,typ,fast}.lib` | `make eco-views` |
+| SPEF at each corner | `views/das_demod_{slow,typ,fast}.spef` | `make eco-views` |
+| SDC of each mode | `views/das_demod_{func,shift,capture}.sdc` | `make eco-views` |
+| pinout, 55 pads in ring order (unchanged from release 1.0) | `views/pinout.csv`, committed as `doc/pinout.csv` | `make eco-views` |
+| spare cells with their nets, places and use | `views/spares_1_1.csv`, committed as `doc/spares_1_1.csv` | `make eco-views` |
 
-`doc/integration.rst` describes each view and the metal-only ECO procedure.
+`doc/spares.csv` is release 1.0's spare list, which `make check-start`
+compares with the rebuilt start. `doc/integration.rst` describes each view
+and the metal-only ECO procedure as release 1.1 carried it out.
 
 ## Documents
 
@@ -163,4 +191,6 @@ the pinout and the spare list are committed, and the sign-off run's
 * `doc/integration.rst`: notes for the board and the host, and the hand-off
   views.
 * `doc/changes.rst`: the changes of each release.
+* `eco/`: release 1.1's RTL and testbench patches, the register comparison,
+  the patch script and its finish stage.
 * `runs/`: the run table and the records of the runs that decided something.
