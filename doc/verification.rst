@@ -170,7 +170,10 @@ Two more scripts serve the ECO of release 1.1. ``eco/compare_registers.py``
 compares two synthesized netlists register by register on 4,096 random
 patterns, which is a signature and not a proof. ``make check-start`` compares
 the rebuilt release 1.0 database with the release through its spare list,
-pinout and DEF checksum.
+pinout and DEF checksum, and ``make check-start-fault`` shows it failing on a
+spare list with one cell turned over and on a DEF with one more line.
+``make eco-compare-fault`` shows the comparison finding ``overrun_flag``
+once its input is tied to 0.
 
 Results of the closure run
 --------------------------

@@ -70,13 +70,32 @@ eco-views: $(ECO_STAGES)/final.gds eco/spare_list.py
 # The start against release 1.0: the rebuilt database gives the committed
 # spare list and pinout of release 1.0, and the DEF of the release (its
 # SHA-256 in eco/release_1_0.sha256, taken from run close3's final.def)
-.PHONY: check-start
+START_DIR ?= $(FLOW_BUILD)/base
+
+.PHONY: check-start check-start-fault
 check-start:
-	@test -f $(FLOW_BUILD)/base/views/spares.csv || (echo "START CHECK FAIL: no views of the rebuilt start"; exit 1)
-	cmp doc/spares.csv $(FLOW_BUILD)/base/views/spares.csv
-	cmp doc/pinout.csv $(FLOW_BUILD)/base/views/pinout.csv
-	cd $(FLOW_BUILD)/base && sha256sum -c $(CURDIR)/eco/release_1_0.sha256
+	@test -f $(START_DIR)/views/spares.csv || (echo "START CHECK FAIL: no views of the rebuilt start"; exit 1)
+	cmp doc/spares.csv $(START_DIR)/views/spares.csv || (echo "START CHECK FAIL: spare list"; exit 1)
+	cmp doc/pinout.csv $(START_DIR)/views/pinout.csv || (echo "START CHECK FAIL: pinout"; exit 1)
+	cd $(START_DIR) && sha256sum -c $(CURDIR)/eco/release_1_0.sha256 || (echo "START CHECK FAIL: DEF"; exit 1)
 	@echo "START CHECK PASS: the rebuilt start gives release 1.0's spare list, pinout and DEF"
+
+# The start check on a bad start: one spare cell turned over in the spare
+# list, and one more line in the DEF, each alone
+START_FAULTS := build/eco/faults/start
+check-start-fault:
+	@test -f $(FLOW_BUILD)/base/final.def || (echo "No DEF $(FLOW_BUILD)/base/final.def"; exit 1)
+	@mkdir -p $(START_FAULTS)/spares/views $(START_FAULTS)/def/views
+	sed '3s/,R0,/,MX,/' $(FLOW_BUILD)/base/views/spares.csv > $(START_FAULTS)/spares/views/spares.csv
+	cp $(FLOW_BUILD)/base/views/pinout.csv $(FLOW_BUILD)/base/final.def $(START_FAULTS)/spares/
+	mv $(START_FAULTS)/spares/pinout.csv $(START_FAULTS)/spares/views/
+	cp $(FLOW_BUILD)/base/views/spares.csv $(FLOW_BUILD)/base/views/pinout.csv $(START_FAULTS)/def/views/
+	(cat $(FLOW_BUILD)/base/final.def; echo "# changed") > $(START_FAULTS)/def/final.def
+	! $(MAKE) --no-print-directory check-start START_DIR=$(START_FAULTS)/spares > $(START_FAULTS)/spares.out 2>&1
+	grep -q "START CHECK FAIL: spare list" $(START_FAULTS)/spares.out
+	! $(MAKE) --no-print-directory check-start START_DIR=$(START_FAULTS)/def > $(START_FAULTS)/def.out 2>&1
+	grep -q "START CHECK FAIL: DEF" $(START_FAULTS)/def.out
+	@echo "check-start-fault PASS: the start check failed on a changed spare list and on a changed DEF"
 
 # The comparison on a bad input: release 1.1's netlist with the D input of
 # overrun_flag tied to 0 must show that register too

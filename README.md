@@ -27,7 +27,8 @@ frozen sources of release 1.0, which stay in `rtl/` and `tb/` so that
 `make` rebuilds release 1.0's database, the start of the ECO.
 
 Release 1.1 is signed off. It is the design, flow and views of commit
-bc59c98, and later commits change documents and records only. Run `rel11`:
+bc59c98. Later commits change documents and records, and give the start
+check its failure lines and a bad-input target (`make check-start-fault`). Run `rel11`:
 a fresh clone of ab4f8e4 built release 1.0's final database and views
 (`make finish views`, eight flow threads), was moved to bc59c98, whose later
 commits change none of those stages' inputs, and ran `make signoff
@@ -115,7 +116,7 @@ decap share, spare reach and TM2.bR on the final layout, compare the rebuilt
 start with release 1.0, and XOR every mask of release 1.1's GDS with release
 1.0's. Each was shown failing on a bad input (`make check-faults`,
 `make final-check-faults`, `make check-masks-fault`,
-`make eco-compare-fault`).
+`make eco-compare-fault`, `make check-start-fault`).
 
 ## Required tools
 
