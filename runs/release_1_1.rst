@@ -13,8 +13,8 @@ Verdicts
 
 Run ``rel11``: a fresh clone of ab4f8e4 ran ``make finish views
 FLOW_THREADS=8``, which built release 1.0's final database and views. The
-clone was then moved to bc59c98, whose later commits change no file
-that those stages read, and ran ``make signoff SIGNOFF_ARGS=--record
+clone was then moved to bc59c98. No commit between the two changes a file
+that those stages read. The clone then ran ``make signoff SIGNOFF_ARGS=--record
 FLOW_THREADS=8``, which applied the ECO, wrote release 1.1's views and ran
 the sign-off command and the own checks::
 

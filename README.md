@@ -28,16 +28,16 @@ frozen sources of release 1.0, which stay in `rtl/` and `tb/` so that
 
 Release 1.1 is signed off. It is the design, flow and views of commit
 bc59c98. Later commits change documents and records, and give the start
-check its failure lines and a bad-input target (`make check-start-fault`). Run `rel11`:
-a fresh clone of ab4f8e4 built release 1.0's final database and views
-(`make finish views`, eight flow threads), was moved to bc59c98, whose later
-commits change none of those stages' inputs, and ran `make signoff
+check its failure lines and a bad-input target (`make check-start-fault`).
+Run `rel11`: a fresh clone of ab4f8e4 built release 1.0's final database and
+views (`make finish views`, eight flow threads), was moved to bc59c98 (no
+commit between the two changes those stages' inputs), and ran `make signoff
 SIGNOFF_ARGS=--record FLOW_THREADS=8`. The rebuilt start gave release 1.0's
 DEF, spare list and pinout (`make check-start`), the ECO changed no cell (0
-added, removed, resized or moved, 29 nets rerouted), and the sign-off command
-ended `SIGNOFF PASS das_demod_1_1: 31 passed` (not applicable: levels,
-faults, record), with `frozen` applicable and passing. Every own check
-passed except the spare reach, which is listed in `signoff/pending`.
+added, removed, resized or moved, 29 nets rerouted), and the sign-off
+command ended `SIGNOFF PASS das_demod_1_1: 31 passed` (not applicable:
+levels, faults, record), with `frozen` applicable and passing. Every own
+check passed except the spare reach, which is listed in `signoff/pending`.
 `signoff run signoff/das_demod_1_1.toml --release` on `rel11`'s build, with
 the locked limits compared, ended `SIGNOFF PASS das_demod_1_1: 32 passed`
 (not applicable: levels, faults). The test command passed 6 of 6 steps in a
