@@ -41,7 +41,7 @@ check passed except the spare reach, which is listed in `signoff/pending`.
 `signoff run signoff/das_demod_1_1.toml --release` on `rel11`'s build, with
 the locked limits compared, ended `SIGNOFF PASS das_demod_1_1: 32 passed`
 (not applicable: levels, faults). The test command passed 6 of 6 steps in a
-fresh clone of 941c062 with an empty HOME. The release record is
+fresh clone of 255289b with an empty HOME. The release record is
 `runs/release_1_1.rst`, and the ECO's trials are in `runs/eco_1_1.rst`.
 
 Release 1.0 is the design, flow and views of commit b0720f8, signed off on
