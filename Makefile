@@ -15,10 +15,7 @@ include scripts/checks.mk
 # Own checks on the final layout: clock insertion, decap and spares, TM2.bR
 include scripts/final_checks.mk
 
-# Release 1.1: patched sources, the metal-only ECO and its sign-off
-include eco/eco.mk
-
-.PHONY: all cases cases-check model-test bench function early check-placed ci signoff signoff-1.0 clean
+.PHONY: all cases cases-check model-test bench function early check-placed ci signoff clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -46,32 +43,20 @@ function:
 early: $(FLOW_STAGES)/5_place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_STAGES)/5_place.odb --out build/signoff/early
 
-# Continuous integration: model, release 1.1's bench with coverage and
-# mutants, release 1.0's flow through global placement, the early sign-off
-# check and the floorplan check
-ci: model-test cases-check eco-function gplace early check-placed
+# Continuous integration: model, the bench with coverage and mutants, the
+# flow through global placement, the early sign-off check and the floorplan
+# check
+ci: model-test cases-check function gplace early check-placed
 
 # The floorplan and scan check on the globally placed database
 check-placed: $(FLOW_STAGES)/5_place.odb
 	CHECK_DB=$(FLOW_STAGES)/5_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 
-# Full sign-off of release 1.1: release 1.0's chip from a clean checkout to
-# GDS and views, the 1.1 patch on its final database, 1.1's views, the
+# Full sign-off: the chip from a clean checkout to GDS and views, the
 # sign-off command at every mode and corner, then the project's own checks,
 # each run whatever the others give
-signoff: finish views eco-finish eco-views
-	status=0; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/das_demod_1_1 || status=1; \
-	$(MAKE) check-start || status=1; \
-	$(MAKE) netlist-sims FLOW_VARIANT=eco SCAN_CHAINS=$(FLOW_BUILD)/base/reports/scan_chains.txt || status=1; \
-	CHECK_DB=$(ECO_STAGES)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) final-checks FLOW_VARIANT=eco CLOCK_SPEF_DIR=build/signoff/das_demod_1_1/parasitics || status=1; \
-	$(MAKE) check-masks || status=1; \
-	exit $$status
-
-# Sign-off of release 1.0 alone, on the database that release 1.1 starts from
-signoff-1.0: finish views
+signoff: finish views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -D variant=$(FLOW_VARIANT) --out build/signoff/das_demod || status=1; \
 	$(MAKE) netlist-sims FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
@@ -80,4 +65,4 @@ signoff-1.0: finish views
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/checks build/final_checks build/eco
+	rm -rf build/flow build/signoff build/checks build/final_checks

@@ -69,6 +69,7 @@ module das_core #(
     wire                    rec_first;
     wire [23:0]             rec_phase;
     wire [7:0]              rec_quality;
+    wire                    record_fade;
 
     wire [NUM_IQ-1:0]       iq_men;
     wire [NUM_IQ-1:0]       iq_wen;
@@ -115,6 +116,9 @@ module das_core #(
     // Hold the datapath in restart from the request until BIST ends
     assign restart = restart_request | bist_start | bist_busy;
 
+    // Flag a record that is sent faded
+    assign record_fade = rec_valid & rec_quality[7];
+
     spi_regs #(
         .NUM_FREQ (NUM_FREQ)
     ) u_spi_regs (
@@ -134,6 +138,7 @@ module das_core #(
         .restart_request (restart_request),
         .bist_start      (bist_start),
         .overrun         (overrun),
+        .fade            (record_fade),
         .bist_busy       (bist_busy),
         .bist_done       (bist_done),
         .bist_fail       (bist_fail)

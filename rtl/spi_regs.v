@@ -18,6 +18,7 @@ module spi_regs #(
     output reg              restart_request,
     output reg              bist_start,
     input                   overrun,
+    input                   fade,
     input                   bist_busy,
     input                   bist_done,
     input  [2*NUM_FREQ+1:0] bist_fail
@@ -57,6 +58,7 @@ module spi_regs #(
     reg  [31:0] read_value;
 
     reg         overrun_flag;
+    reg         faded_flag;
     reg  [11:0] range;
     reg  [15:0] start_offset;
     reg  [23:0] threshold;
@@ -179,6 +181,17 @@ module spi_regs #(
         end
     end
 
+    // Keep the fade flag until written 1
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            faded_flag <= 1'b0;
+        end else if (fade) begin
+            faded_flag <= 1'b1;
+        end else if (write_event & (hold_addr == ADDR_STATUS) & hold_data[4]) begin
+            faded_flag <= 1'b0;
+        end
+    end
+
     // Keep read-back copies of the pulse settings
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -247,7 +260,7 @@ module spi_regs #(
         case (hold_addr)
             ADDR_ID:           read_value = ID_VALUE;
             ADDR_CONTROL:      read_value = {30'd0, offset_binary, enable};
-            ADDR_STATUS:       read_value = {28'd0, |bist_fail, bist_done, bist_busy, overrun_flag};
+            ADDR_STATUS:       read_value = {27'd0, faded_flag, |bist_fail, bist_done, bist_busy, overrun_flag};
             ADDR_BIST_FAIL:    read_value = {{(30-2*NUM_FREQ){1'b0}}, bist_fail};
             ADDR_RANGE:        read_value = {20'd0, range};
             ADDR_START_OFFSET: read_value = {16'd0, start_offset};

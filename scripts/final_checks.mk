@@ -1,4 +1,4 @@
-# Own checks on the final layout: clock insertion delay, decap and spare cells, TopMetal2 spacing, masks of an ECO
+# Own checks on the final layout: clock insertion delay, decap and spare cells, TopMetal2 spacing
 
 PYTHON ?= python3
 FINAL_CHECKS := build/final_checks/$(FLOW_VARIANT)
@@ -179,49 +179,3 @@ final-check-faults:
 	$(call expect_final_failure,klayout -zz -r scripts/check_tm2.py -rd gds=$(FINAL_FAULTS)/tm2_close.gds,\
 	  $(FINAL_FAULTS)/tm2.out,TM2 SPACING FAIL)
 	@echo "final-check-faults PASS: every check failed on its bad input"
-
-# Masks of a metal-only ECO against the layout it started from
-MASKS_BEFORE ?= build/flow/base/final.gds
-MASKS_AFTER ?= build/flow/eco/final.gds
-MASKS_FAULTS := build/final_checks/faults
-
-.PHONY: check-masks check-masks-fault
-
-check-masks:
-	@test -f $(MASKS_BEFORE) || (echo "No GDS $(MASKS_BEFORE)"; exit 1)
-	@test -f $(MASKS_AFTER) || (echo "No GDS $(MASKS_AFTER)"; exit 1)
-	@mkdir -p build/final_checks
-	set -o pipefail; klayout -zz -r scripts/check_masks.py -rd before=$(MASKS_BEFORE) -rd after=$(MASKS_AFTER) 2>&1 | \
-	  tee build/final_checks/masks.log
-
-# Bad GDS: a 1 um Activ square with no Activ within 5 um, placed on a 10 um
-# grid walked east from the die centre
-define masks_bad_gds
-import sys
-
-import klayout.db as kdb
-
-source, target = sys.argv[1:3]
-layout = kdb.Layout()
-layout.read(source)
-top = layout.cell("das_demod")
-layer = layout.layer(1, 0)
-centre = top.dbbox().center()
-for step in range(int(top.dbbox().width() / 20)):
-    square = kdb.DBox(centre.x + 10 * step, centre.y, centre.x + 10 * step + 1, centre.y + 1)
-    if kdb.Region(top.begin_shapes_rec_overlapping(layer, square.enlarged(5, 5))).is_empty():
-        break
-else:
-    sys.exit("no clear place for the square")
-top.shapes(layer).insert(square)
-print(f"A 1 um Activ square at ({square.left:.1f}, {square.bottom:.1f})")
-layout.write(target)
-endef
-
-check-masks-fault:
-	@test -f $(MASKS_BEFORE) || (echo "No GDS $(MASKS_BEFORE)"; exit 1)
-	$(shell mkdir -p $(MASKS_FAULTS))$(file >$(MASKS_FAULTS)/bad_masks.py,$(masks_bad_gds))
-	$(PYTHON) $(MASKS_FAULTS)/bad_masks.py $(MASKS_BEFORE) $(MASKS_FAULTS)/activ_added.gds
-	$(call expect_final_failure,klayout -zz -r scripts/check_masks.py -rd before=$(MASKS_BEFORE) \
-	  -rd after=$(MASKS_FAULTS)/activ_added.gds,$(MASKS_FAULTS)/masks.out,MASK CHECK FAIL: .*Activ.drawing 1/0)
-	@echo "check-masks-fault PASS: the mask check failed on an added Activ square"

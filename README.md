@@ -20,34 +20,18 @@ between the phase macros next to the output pads in the east.
 
 ## Status
 
-Release 1.1 adds `STATUS.faded` (bit 4), a sticky summary of the records'
-fade flags, as a metal-only ECO on release 1.0's spare cells
-(`doc/changes.rst`). Its RTL and testbench are patches in `eco/` on the
-frozen sources of release 1.0, which stay in `rtl/` and `tb/` so that
-`make` rebuilds release 1.0's database, the start of the ECO.
+Release 1.2 is in work: a full-layer re-spin of release 1.1 on its pinout
+and die, for lower power and more clock insertion margin. Release 1.1's RTL
+and testbench are now the sources in `rtl/` and `tb/` (before, they were
+patches on release 1.0's), and `make` builds the chip from them on all
+layers. The figures below are still those of releases 1.0 and 1.1.
 
-Release 1.1 is signed off. It is the design, flow and views of commit
-bc59c98. Later commits change documents and records, and give the start
-check its failure lines and a bad-input target (`make check-start-fault`).
-Run `rel11`: a fresh clone of ab4f8e4 built release 1.0's final database and
-views (`make finish views`, eight flow threads), was moved to bc59c98 (no
-commit between the two changes those stages' inputs), and ran `make signoff
-SIGNOFF_ARGS=--record FLOW_THREADS=8`. The rebuilt start gave release 1.0's
-DEF, spare list and pinout (`make check-start`), the ECO changed no cell (0
-added, removed, resized or moved, 29 nets rerouted), and the sign-off
-command ended `SIGNOFF PASS das_demod_1_1: 31 passed` (not applicable:
-levels, faults, record), with `frozen` applicable and passing. Every own
-check passed except the spare reach, which is listed in `signoff/pending`.
-`signoff run signoff/das_demod_1_1.toml --release` on `rel11`'s build, with
-the locked limits compared, ended `SIGNOFF PASS das_demod_1_1: 32 passed`
-(not applicable: levels, faults). The test command passed 6 of 6 steps in a
-fresh clone of 255289b with an empty HOME. The release record is
-`runs/release_1_1.rst`, and the ECO's trials are in `runs/eco_1_1.rst`.
-
-Release 1.0 is the design, flow and views of commit b0720f8, signed off on
-run `close3` (`runs/release_1_0.rst`). RTL freeze was declared at commit
-7fa41e6, and `rtl/` and `tb/` have not changed since. Release 1.1's RTL
-change is `eco/rtl.patch`, made for the specification change to 1.1.
+Release 1.1 (`STATUS.faded`, a metal-only ECO on release 1.0's spare cells)
+is the design, flow and views of commit bc59c98, signed off on run `rel11`
+(`runs/release_1_1.rst`, trials in `runs/eco_1_1.rst`). Release 1.0 is the
+design, flow and views of commit b0720f8, signed off on run `close3`
+(`runs/release_1_0.rst`). Each is rebuilt from its own commit with `make
+signoff` there.
 
 Open:
 
