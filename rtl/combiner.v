@@ -4,6 +4,7 @@ module combiner #(
 ) (
     input                   clk,
     input                   rst_n,
+    input                   test_en,
     input                   restart,
     input                   cfg_we,
     input       [6:0]       cfg_addr,
@@ -32,6 +33,14 @@ module combiner #(
     genvar g;
 
     reg                     local_restart;
+
+    wire                    gain_pending_clk;
+    wire                    gain_clk;
+    wire                    scale_clk;
+    wire                    weight_clk;
+    wire                    sum_clk;
+    wire                    tag_clk;
+    wire                    load_tag;
 
     reg  [8*NUM_FREQ-1:0]   gain_pending;
     reg  [8*NUM_FREQ-1:0]   gain;
@@ -77,21 +86,40 @@ module combiner #(
             local_restart <= restart;
     end
 
+    // Take the pending gains from register writes
+    // The gate also opens while rst_n is low. The core reset can start low
+    // with no falling edge, and the pending gains are used without a write.
+    clock_gate u_gain_pending_gate (
+        .clk     (clk),
+        .enable  (cfg_we | ~rst_n),
+        .test_en (test_en),
+        .gclk    (gain_pending_clk)
+    );
+
     // Take the working gains with the first product of a pulse
     assign load_gain = prod_valid && prod_first && prod_freq == 3'd0;
 
+    clock_gate u_gain_gate (
+        .clk     (clk),
+        .enable  (load_gain),
+        .test_en (test_en),
+        .gclk    (gain_clk)
+    );
+
     generate
         for (g = 0; g < NUM_FREQ; g = g + 1) begin : g_gain
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge gain_pending_clk or negedge rst_n) begin
+                if (!rst_n)
                     gain_pending[8*g+:8] <= 8'd128;
+                else if (cfg_we && cfg_addr == ADDR_GAIN + g)
+                    gain_pending[8*g+:8] <= cfg_wdata[7:0];
+            end
+
+            always @(posedge gain_clk or negedge rst_n) begin
+                if (!rst_n)
                     gain[8*g+:8] <= 8'd128;
-                end else begin
-                    if (cfg_we && cfg_addr == ADDR_GAIN + g)
-                        gain_pending[8*g+:8] <= cfg_wdata[7:0];
-                    if (load_gain)
-                        gain[8*g+:8] <= gain_pending[8*g+:8];
-                end
+                else
+                    gain[8*g+:8] <= gain_pending[8*g+:8];
             end
         end
     endgenerate
@@ -111,8 +139,21 @@ module combiner #(
 
     // Register the product with its gain
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             scale_valid <= 1'b0;
+        else
+            scale_valid <= prod_valid & ~local_restart;
+    end
+
+    clock_gate u_scale_gate (
+        .clk     (clk),
+        .enable  (prod_valid),
+        .test_en (test_en),
+        .gclk    (scale_clk)
+    );
+
+    always @(posedge scale_clk or negedge rst_n) begin
+        if (!rst_n) begin
             scale_head <= 1'b0;
             scale_last <= 1'b0;
             scale_first <= 1'b0;
@@ -122,17 +163,14 @@ module combiner #(
             scale_im <= 25'd0;
             scale_gain <= 8'd0;
         end else begin
-            scale_valid <= prod_valid & ~local_restart;
-            if (prod_valid) begin
-                scale_head <= prod_freq == 3'd0;
-                scale_last <= prod_last;
-                scale_first <= prod_first;
-                scale_hist <= prod_hist;
-                scale_pos <= prod_pos;
-                scale_re <= prod_re;
-                scale_im <= prod_im;
-                scale_gain <= gain_now;
-            end
+            scale_head <= prod_freq == 3'd0;
+            scale_last <= prod_last;
+            scale_first <= prod_first;
+            scale_hist <= prod_hist;
+            scale_pos <= prod_pos;
+            scale_re <= prod_re;
+            scale_im <= prod_im;
+            scale_gain <= gain_now;
         end
     end
 
@@ -141,8 +179,24 @@ module combiner #(
     assign scaled_im = $signed(scale_im) * $signed({1'b0, scale_gain});
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             weight_valid <= 1'b0;
+        else
+            weight_valid <= scale_valid & ~local_restart;
+    end
+
+    // Load the weighted product only with a valid product
+    // Every reader qualifies these registers with weight_valid, so they can
+    // hold between products.
+    clock_gate u_weight_gate (
+        .clk     (clk),
+        .enable  (scale_valid),
+        .test_en (test_en),
+        .gclk    (weight_clk)
+    );
+
+    always @(posedge weight_clk or negedge rst_n) begin
+        if (!rst_n) begin
             weight_head <= 1'b0;
             weight_last <= 1'b0;
             weight_first <= 1'b0;
@@ -151,7 +205,6 @@ module combiner #(
             weight_re <= 26'd0;
             weight_im <= 26'd0;
         end else begin
-            weight_valid <= scale_valid & ~local_restart;
             weight_head <= scale_head;
             weight_last <= scale_last;
             weight_first <= scale_first;
@@ -173,28 +226,54 @@ module combiner #(
     assign total_im = ({28{weight_head}} & {{2{weight_im[25]}}, weight_im}) | ({28{~weight_head}} & running_im);
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             sum_valid <= 1'b0;
-            sum_first <= 1'b0;
-            sum_hist <= 2'd0;
-            sum_pos <= 11'd0;
+        else if (local_restart)
+            sum_valid <= 1'b0;
+        else
+            sum_valid <= weight_valid & weight_last;
+    end
+
+    // Load the sums with a valid product and clear them on a restart
+    clock_gate u_sum_gate (
+        .clk     (clk),
+        .enable  (local_restart | weight_valid),
+        .test_en (test_en),
+        .gclk    (sum_clk)
+    );
+
+    always @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sum_re <= 28'd0;
             sum_im <= 28'd0;
         end else if (local_restart) begin
-            sum_valid <= 1'b0;
             sum_re <= 28'd0;
             sum_im <= 28'd0;
         end else begin
-            sum_valid <= weight_valid & weight_last;
-            if (weight_valid) begin
-                sum_re <= total_re;
-                sum_im <= total_im;
-            end
-            if (weight_valid && weight_last) begin
-                sum_first <= weight_first;
-                sum_hist <= weight_hist;
-                sum_pos <= weight_pos;
-            end
+            sum_re <= total_re;
+            sum_im <= total_im;
+        end
+    end
+
+    // Take the tags with the last product of a position
+    assign load_tag = weight_valid & weight_last & ~local_restart;
+
+    clock_gate u_tag_gate (
+        .clk     (clk),
+        .enable  (load_tag),
+        .test_en (test_en),
+        .gclk    (tag_clk)
+    );
+
+    always @(posedge tag_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_first <= 1'b0;
+            sum_hist <= 2'd0;
+            sum_pos <= 11'd0;
+        end else begin
+            sum_first <= weight_first;
+            sum_hist <= weight_hist;
+            sum_pos <= weight_pos;
         end
     end
 

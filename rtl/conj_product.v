@@ -4,6 +4,7 @@ module conj_product #(
 ) (
     input                          clk,
     input                          rst_n,
+    input                          test_en,
     input                          restart,
     input                          rec_valid,
     input                          rec_first,
@@ -37,6 +38,15 @@ module conj_product #(
     reg                 local_restart;
     reg  [LAST_STEP:1]  step;
     wire [LAST_STEP:0]  step_now;
+
+    wire                hold_clk;
+    wire                stage_clk;
+    wire                capture_clk;
+    wire                operand_clk;
+    wire                partial_clk;
+    wire                result_clk;
+    wire                real_clk;
+    wire                finish_clk;
 
     reg                     hold_first;
     reg  [1:0]              hold_hist;
@@ -101,25 +111,35 @@ module conj_product #(
 
     assign step_now = {step, rec_valid & ~local_restart};
 
-    // Hold the record until its last frequency has been loaded
+    // Step through the schedule of each record
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             step <= {LAST_STEP{1'b0}};
+        else if (local_restart)
+            step <= {LAST_STEP{1'b0}};
+        else
+            step <= step_now[LAST_STEP-1:0];
+    end
+
+    // Hold the record until its last frequency has been loaded
+    clock_gate u_hold_gate (
+        .clk     (clk),
+        .enable  (rec_valid),
+        .test_en (test_en),
+        .gclk    (hold_clk)
+    );
+
+    always @(posedge hold_clk or negedge rst_n) begin
+        if (!rst_n) begin
             hold_first <= 1'b0;
             hold_hist <= 2'd0;
             hold_pos <= 11'd0;
             hold_data <= {32*NUM_FREQ{1'b0}};
         end else begin
-            if (local_restart)
-                step <= {LAST_STEP{1'b0}};
-            else
-                step <= step_now[LAST_STEP-1:0];
-            if (rec_valid) begin
-                hold_first <= rec_first;
-                hold_hist <= rec_hist;
-                hold_pos <= rec_pos;
-                hold_data <= rec_data;
-            end
+            hold_first <= rec_first;
+            hold_hist <= rec_hist;
+            hold_pos <= rec_pos;
+            hold_data <= rec_data;
         end
     end
 
@@ -198,7 +218,14 @@ module conj_product #(
     end
 
     // Stage one frequency of the held record
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_stage_gate (
+        .clk     (clk),
+        .enable  (load_slot),
+        .test_en (test_en),
+        .gclk    (stage_clk)
+    );
+
+    always @(posedge stage_clk or negedge rst_n) begin
         if (!rst_n) begin
             record_word <= 32'd0;
             read_select <= {NUM_IQ{1'b0}};
@@ -207,7 +234,7 @@ module conj_product #(
             staged_first <= 1'b0;
             staged_hist <= 2'd0;
             staged_pos <= 11'd0;
-        end else if (load_slot) begin
+        end else begin
             record_word <= load_word;
             read_select <= load_select;
             staged_no_history <= hold_hist == 2'd0;
@@ -229,7 +256,14 @@ module conj_product #(
     // The word crosses from the macro pins in a cycle of its own. The second
     // half swaps the record operands to (Q, -I), so one sum of two products
     // serves both parts.
-    always @(posedge clk or negedge rst_n) begin
+    clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (capture),
+        .test_en (test_en),
+        .gclk    (capture_clk)
+    );
+
+    always @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             history <= 32'd0;
             no_history <= 1'b0;
@@ -237,22 +271,34 @@ module conj_product #(
             meta_first <= 1'b0;
             meta_hist <= 2'd0;
             meta_pos <= 11'd0;
+        end else begin
+            history <= selected_word;
+            no_history <= staged_no_history;
+            slot_freq <= staged_freq;
+            meta_first <= staged_first;
+            meta_hist <= staged_hist;
+            meta_pos <= staged_pos;
+        end
+    end
+
+    // Load the operands, then swap them for the second half
+    clock_gate u_operand_gate (
+        .clk     (clk),
+        .enable  (capture | first_half),
+        .test_en (test_en),
+        .gclk    (operand_clk)
+    );
+
+    always @(posedge operand_clk or negedge rst_n) begin
+        if (!rst_n) begin
             operand_a <= 16'sd0;
             operand_b <= 17'sd0;
+        end else if (capture) begin
+            operand_a <= record_word[31:16];
+            operand_b <= {record_word[15], record_word[15:0]};
         end else begin
-            if (capture) begin
-                history <= selected_word;
-                no_history <= staged_no_history;
-                slot_freq <= staged_freq;
-                meta_first <= staged_first;
-                meta_hist <= staged_hist;
-                meta_pos <= staged_pos;
-                operand_a <= record_word[31:16];
-                operand_b <= {record_word[15], record_word[15:0]};
-            end else if (first_half) begin
-                operand_a <= operand_b[15:0];
-                operand_b <= -{operand_a[15], operand_a};
-            end
+            operand_a <= operand_b[15:0];
+            operand_b <= -{operand_a[15], operand_a};
         end
     end
 
@@ -264,51 +310,96 @@ module conj_product #(
     assign product_b = history_q * operand_b;
     assign dot = {partial_a[31], partial_a} + partial_b;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Load the products only in the two halves
+    // The sum is read only in the cycle after each half, by the real part
+    // and then by the imaginary part.
+    clock_gate u_partial_gate (
+        .clk     (clk),
+        .enable  (first_half | second_half),
+        .test_en (test_en),
+        .gclk    (partial_clk)
+    );
+
+    always @(posedge partial_clk or negedge rst_n) begin
         if (!rst_n) begin
             partial_a <= 32'sd0;
             partial_b <= 33'sd0;
+        end else begin
+            partial_a <= product_a;
+            partial_b <= product_b;
+        end
+    end
+
+    // Carry the tags beside the products
+    clock_gate u_result_gate (
+        .clk     (clk),
+        .enable  (first_half),
+        .test_en (test_en),
+        .gclk    (result_clk)
+    );
+
+    always @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             result_no_history <= 1'b0;
             result_freq <= 3'd0;
             result_first <= 1'b0;
             result_hist <= 2'd0;
             result_pos <= 11'd0;
         end else begin
-            partial_a <= product_a;
-            partial_b <= product_b;
-            if (first_half) begin
-                result_no_history <= no_history;
-                result_freq <= slot_freq;
-                result_first <= meta_first;
-                result_hist <= meta_hist;
-                result_pos <= meta_pos;
-            end
+            result_no_history <= no_history;
+            result_freq <= slot_freq;
+            result_first <= meta_first;
+            result_hist <= meta_hist;
+            result_pos <= meta_pos;
         end
     end
 
     // Register the parts and send one product per frequency
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             prod_valid <= 1'b0;
+        else
+            prod_valid <= finish & ~local_restart;
+    end
+
+    // Take the real part after the first half
+    clock_gate u_real_gate (
+        .clk     (clk),
+        .enable  (second_half),
+        .test_en (test_en),
+        .gclk    (real_clk)
+    );
+
+    always @(posedge real_clk or negedge rst_n) begin
+        if (!rst_n)
+            prod_re <= 25'd0;
+        else
+            prod_re <= result_no_history ? 25'd0 : dot[32:8];
+    end
+
+    // Take the imaginary part and the tags after the second half
+    clock_gate u_finish_gate (
+        .clk     (clk),
+        .enable  (finish),
+        .test_en (test_en),
+        .gclk    (finish_clk)
+    );
+
+    always @(posedge finish_clk or negedge rst_n) begin
+        if (!rst_n) begin
             prod_first <= 1'b0;
             prod_last <= 1'b0;
             prod_hist <= 2'd0;
             prod_pos <= 11'd0;
             prod_freq <= 3'd0;
-            prod_re <= 25'd0;
             prod_im <= 25'd0;
         end else begin
-            prod_valid <= finish & ~local_restart;
-            if (second_half)
-                prod_re <= result_no_history ? 25'd0 : dot[32:8];
-            if (finish) begin
-                prod_im <= result_no_history ? 25'd0 : dot[32:8];
-                prod_first <= result_first;
-                prod_last <= result_freq == LAST_FREQ[2:0];
-                prod_hist <= result_hist;
-                prod_pos <= result_pos;
-                prod_freq <= result_freq;
-            end
+            prod_im <= result_no_history ? 25'd0 : dot[32:8];
+            prod_first <= result_first;
+            prod_last <= result_freq == LAST_FREQ[2:0];
+            prod_hist <= result_hist;
+            prod_pos <= result_pos;
+            prod_freq <= result_freq;
         end
     end
 

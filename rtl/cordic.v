@@ -4,6 +4,7 @@ module cordic #(
 ) (
     input                       clk,
     input                       rst_n,
+    input                       test_en,
     input                       restart,
     input                       in_valid,
     input      [27:0]           in_x,
@@ -40,6 +41,7 @@ module cordic #(
     wire signed [WIDTH-1:0] wide_y;
     wire                    flip;
 
+    wire                    input_clk;
     reg                     local_restart;
     reg                     pre_valid;
     reg  signed [WIDTH-1:0] pre_x;
@@ -66,14 +68,27 @@ module cordic #(
     end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             pre_valid <= 1'b0;
+        else
+            pre_valid <= in_valid & ~local_restart;
+    end
+
+    // Load the input registers only with a valid input
+    clock_gate u_input_gate (
+        .clk     (clk),
+        .enable  (in_valid),
+        .test_en (test_en),
+        .gclk    (input_clk)
+    );
+
+    always @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
             pre_x <= {WIDTH{1'b0}};
             pre_y <= {WIDTH{1'b0}};
             pre_z <= 16'd0;
             pre_tag <= {TAG_WIDTH{1'b0}};
         end else begin
-            pre_valid <= in_valid & ~local_restart;
             pre_x <= flip ? -wide_x : wide_x;
             pre_y <= turned_y;
             pre_z <= flip ? 16'h8000 : 16'h0000;
@@ -86,7 +101,7 @@ module cordic #(
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_sign
             (* keep *)
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge input_clk or negedge rst_n) begin
                 if (!rst_n)
                     pre_sign[s] <= 1'b0;
                 else
@@ -114,6 +129,7 @@ module cordic #(
             ) u_stage (
                 .clk       (clk),
                 .rst_n     (rst_n),
+                .test_en   (test_en),
                 .restart   (local_restart),
                 .in_valid  (valid[s]),
                 .in_sign   (sign[s]),

@@ -8,6 +8,7 @@ module cordic_stage #(
 ) (
     input                           clk,
     input                           rst_n,
+    input                           test_en,
     input                           restart,
     input                           in_valid,
     input             [3:0]         in_sign,
@@ -126,15 +127,32 @@ module cordic_stage #(
     assign next_x = (x_up & pick_up) | (x_down & pick_down);
     assign next_y = (y_up & pick_up) | (y_down & pick_down);
 
+    wire data_clk;
+
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             out_valid <= 1'b0;
+        else
+            out_valid <= in_valid & ~restart;
+    end
+
+    // Load the data only with a valid input
+    // Every reader takes these registers with the valid bit beside them, so
+    // between positions they hold instead of shifting unused values along.
+    clock_gate u_data_gate (
+        .clk     (clk),
+        .enable  (in_valid),
+        .test_en (test_en),
+        .gclk    (data_clk)
+    );
+
+    always @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_x <= {WIDTH{1'b0}};
             out_y <= {WIDTH{1'b0}};
             out_z <= 16'd0;
             out_tag <= {TAG_WIDTH{1'b0}};
         end else begin
-            out_valid <= in_valid & ~restart;
             out_x <= next_x;
             out_y <= next_y;
             out_z <= (z_up & pick_up[15:0]) | (z_down & pick_down[15:0]);
@@ -147,7 +165,7 @@ module cordic_stage #(
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_sign
             (* keep *)
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge data_clk or negedge rst_n) begin
                 if (!rst_n)
                     out_sign[c] <= 1'b0;
                 else

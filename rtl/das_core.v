@@ -125,6 +125,7 @@ module das_core #(
         .clk             (clk),
         .rst_n           (core_rst_n),
         .test_mode       (test_mode),
+        .test_en         (scan_en),
         .test_rst_n      (rst_n),
         .spi_clk         (spi_clk),
         .spi_cs_n        (spi_cs_n),
@@ -171,6 +172,7 @@ module das_core #(
     ) u_conj_product (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .test_en    (scan_en),
         .restart    (restart),
         .rec_valid  (chan_valid),
         .rec_first  (chan_first),
@@ -197,6 +199,7 @@ module das_core #(
     ) u_combiner (
         .clk        (clk),
         .rst_n      (core_rst_n),
+        .test_en    (scan_en),
         .restart    (restart),
         .cfg_we     (cfg_we),
         .cfg_addr   (cfg_addr),
@@ -222,6 +225,7 @@ module das_core #(
     ) u_cordic (
         .clk       (clk),
         .rst_n     (core_rst_n),
+        .test_en   (scan_en),
         .restart   (restart),
         .in_valid  (sum_valid),
         .in_x      (sum_re),
@@ -236,6 +240,7 @@ module das_core #(
     unwrap u_unwrap (
         .clk         (clk),
         .rst_n       (core_rst_n),
+        .test_en     (scan_en),
         .restart     (restart),
         .cfg_we      (cfg_we),
         .cfg_addr    (cfg_addr),

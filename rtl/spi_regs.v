@@ -4,6 +4,7 @@ module spi_regs #(
 ) (
     input                   clk,
     input                   rst_n,
+    input                   test_en,
     input                   test_mode,
     input                   test_rst_n,
     input                   spi_clk,
@@ -63,6 +64,10 @@ module spi_regs #(
     reg  [15:0] start_offset;
     reg  [23:0] threshold;
     reg  [3:0]  leak;
+
+    wire        write_clk;
+    wire        setting_clk;
+    wire        read_clk;
 
     wire [255:0] nco_step_all;
     wire [255:0] nco_offset_all;
@@ -140,16 +145,26 @@ module spi_regs #(
 
     // Broadcast every committed write
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             cfg_we <= 1'b0;
+        else
+            cfg_we <= write_event;
+    end
+
+    clock_gate u_write_gate (
+        .clk     (clk),
+        .enable  (write_event),
+        .test_en (test_en),
+        .gclk    (write_clk)
+    );
+
+    always @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_addr <= 7'd0;
             cfg_wdata <= 32'd0;
         end else begin
-            cfg_we <= write_event;
-            if (write_event) begin
-                cfg_addr <= hold_addr;
-                cfg_wdata <= write_value;
-            end
+            cfg_addr <= hold_addr;
+            cfg_wdata <= write_value;
         end
     end
 
@@ -192,8 +207,18 @@ module spi_regs #(
         end
     end
 
+    // Clock the read-back copies on writes
+    // The gate also opens while rst_n is low. The core reset can start low
+    // with no falling edge, and the reset values are read back without a write.
+    clock_gate u_setting_gate (
+        .clk     (clk),
+        .enable  (write_event | ~rst_n),
+        .test_en (test_en),
+        .gclk    (setting_clk)
+    );
+
     // Keep read-back copies of the pulse settings
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge setting_clk or negedge rst_n) begin
         if (!rst_n) begin
             range <= RANGE_MAX;
             start_offset <= 16'd0;
@@ -226,7 +251,7 @@ module spi_regs #(
                 reg [31:0] nco_offset;
                 reg [7:0]  gain;
 
-                always @(posedge clk or negedge rst_n) begin
+                always @(posedge setting_clk or negedge rst_n) begin
                     if (!rst_n) begin
                         nco_step <= 32'd0;
                         nco_offset <= 32'd0;
@@ -278,12 +303,18 @@ module spi_regs #(
     end
 
     // Answer a read request
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    clock_gate u_read_gate (
+        .clk     (clk),
+        .enable  (read_event),
+        .test_en (test_en),
+        .gclk    (read_clk)
+    );
+
+    always @(posedge read_clk or negedge rst_n) begin
+        if (!rst_n)
             read_word <= 32'd0;
-        end else if (read_event) begin
+        else
             read_word <= read_value;
-        end
     end
 
 endmodule

@@ -2,6 +2,7 @@
 module unwrap (
     input              clk,
     input              rst_n,
+    input              test_en,
     input              restart,
     input              cfg_we,
     input      [6:0]   cfg_addr,
@@ -69,22 +70,51 @@ module unwrap (
     reg [23:0] s4_avg;
     reg [23:0] s4_step;
 
-    // Load the pending and working settings
-    always @(posedge clk or negedge rst_n) begin
+    wire       pending_clk;
+    wire       setting_clk;
+    wire       input_clk;
+    wire       s2_clk;
+    wire       s3_clk;
+    wire       s4_clk;
+    wire       record_clk;
+
+    // Load the pending settings from register writes
+    // The gate also opens while rst_n is low. The core reset can start low
+    // with no falling edge, and the pending values are used without a write.
+    clock_gate u_pending_gate (
+        .clk     (clk),
+        .enable  (cfg_we | ~rst_n),
+        .test_en (test_en),
+        .gclk    (pending_clk)
+    );
+
+    always @(posedge pending_clk or negedge rst_n) begin
         if (!rst_n) begin
             threshold_pending <= 24'd0;
             leak_pending <= 4'd4;
-            threshold <= 24'd0;
-            leak <= 4'd4;
         end else begin
             if (cfg_we && cfg_addr == ADDR_THRESHOLD)
                 threshold_pending <= cfg_wdata[23:0];
             if (cfg_we && cfg_addr == ADDR_LEAK)
                 leak_pending <= cfg_wdata[3:0];
-            if (in_valid && in_first) begin
-                threshold <= threshold_pending;
-                leak <= leak_pending;
-            end
+        end
+    end
+
+    // Load the working settings with the first record of a pulse
+    clock_gate u_setting_gate (
+        .clk     (clk),
+        .enable  (in_valid & in_first),
+        .test_en (test_en),
+        .gclk    (setting_clk)
+    );
+
+    always @(posedge setting_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            threshold <= 24'd0;
+            leak <= 4'd4;
+        end else begin
+            threshold <= threshold_pending;
+            leak <= leak_pending;
         end
     end
 
@@ -95,24 +125,34 @@ module unwrap (
         if (!rst_n) begin
             ph_men <= 2'b00;
             ph_wen <= 2'b00;
-            address <= 10'd0;
+        end else if (restart) begin
+            ph_men <= 2'b00;
+            ph_wen <= 2'b00;
+        end else if (in_valid) begin
+            ph_men <= {in_pos[10], ~in_pos[10]};
+            ph_wen <= 2'b00;
+        end else if (s4_valid) begin
+            ph_men <= {s4_bank, ~s4_bank};
+            ph_wen <= {s4_bank, ~s4_bank};
         end else begin
-            if (restart) begin
-                ph_men <= 2'b00;
-                ph_wen <= 2'b00;
-            end else if (in_valid) begin
-                ph_men <= {in_pos[10], ~in_pos[10]};
-                ph_wen <= 2'b00;
-            end else if (s4_valid) begin
-                ph_men <= {s4_bank, ~s4_bank};
-                ph_wen <= {s4_bank, ~s4_bank};
-            end else begin
-                ph_men <= 2'b00;
-                ph_wen <= 2'b00;
-            end
-            if (in_valid)
-                address <= in_pos[9:0];
+            ph_men <= 2'b00;
+            ph_wen <= 2'b00;
         end
+    end
+
+    // Load the address and the record only with a valid input
+    clock_gate u_input_gate (
+        .clk     (clk),
+        .enable  (in_valid),
+        .test_en (test_en),
+        .gclk    (input_clk)
+    );
+
+    always @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n)
+            address <= 10'd0;
+        else
+            address <= in_pos[9:0];
     end
 
     assign ph_addr = {address, address};
@@ -120,29 +160,45 @@ module unwrap (
 
     // Register the record
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             s1_valid <= 1'b0;
+        else
+            s1_valid <= in_valid && !restart;
+    end
+
+    always @(posedge input_clk or negedge rst_n) begin
+        if (!rst_n) begin
             s1_first <= 1'b0;
             s1_bank <= 1'b0;
             s1_hist <= 2'd0;
             s1_angle <= 16'd0;
             s1_mag <= 24'd0;
         end else begin
-            s1_valid <= in_valid && !restart;
-            if (in_valid) begin
-                s1_first <= in_first;
-                s1_bank <= in_pos[10];
-                s1_hist <= in_hist;
-                s1_angle <= in_angle;
-                s1_mag <= in_mag;
-            end
+            s1_first <= in_first;
+            s1_bank <= in_pos[10];
+            s1_hist <= in_hist;
+            s1_angle <= in_angle;
+            s1_mag <= in_mag;
         end
     end
 
     // Decode the history state and compare with the threshold
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             s2_valid <= 1'b0;
+        else
+            s2_valid <= s1_valid && !restart;
+    end
+
+    clock_gate u_s2_gate (
+        .clk     (clk),
+        .enable  (s1_valid),
+        .test_en (test_en),
+        .gclk    (s2_clk)
+    );
+
+    always @(posedge s2_clk or negedge rst_n) begin
+        if (!rst_n) begin
             s2_first <= 1'b0;
             s2_bank <= 1'b0;
             s2_nohist <= 1'b0;
@@ -151,23 +207,33 @@ module unwrap (
             s2_angle <= 16'd0;
             s2_mag <= 24'd0;
         end else begin
-            s2_valid <= s1_valid && !restart;
-            if (s1_valid) begin
-                s2_first <= s1_first;
-                s2_bank <= s1_bank;
-                s2_nohist <= s1_hist == 2'd0;
-                s2_keep <= s1_hist[1];
-                s2_fade <= s1_hist != 2'd0 && s1_mag < threshold;
-                s2_angle <= s1_angle;
-                s2_mag <= s1_mag;
-            end
+            s2_first <= s1_first;
+            s2_bank <= s1_bank;
+            s2_nohist <= s1_hist == 2'd0;
+            s2_keep <= s1_hist[1];
+            s2_fade <= s1_hist != 2'd0 && s1_mag < threshold;
+            s2_angle <= s1_angle;
+            s2_mag <= s1_mag;
         end
     end
 
     // Select the operands of the update
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             s3_valid <= 1'b0;
+        else
+            s3_valid <= s2_valid && !restart;
+    end
+
+    clock_gate u_s3_gate (
+        .clk     (clk),
+        .enable  (s2_valid),
+        .test_en (test_en),
+        .gclk    (s3_clk)
+    );
+
+    always @(posedge s3_clk or negedge rst_n) begin
+        if (!rst_n) begin
             s3_first <= 1'b0;
             s3_bank <= 1'b0;
             s3_nohist <= 1'b0;
@@ -177,17 +243,14 @@ module unwrap (
             s3_delta <= 16'd0;
             s3_mag <= 24'd0;
         end else begin
-            s3_valid <= s2_valid && !restart;
-            if (s2_valid) begin
-                s3_first <= s2_first;
-                s3_bank <= s2_bank;
-                s3_nohist <= s2_nohist;
-                s3_take <= {s2_keep && s2_bank, s2_keep && !s2_bank};
-                s3_fade <= s2_fade;
-                s3_shift <= s2_keep ? leak : 4'd0;
-                s3_delta <= s2_nohist || s2_fade ? 16'd0 : s2_angle;
-                s3_mag <= s2_nohist ? 24'd0 : s2_mag;
-            end
+            s3_first <= s2_first;
+            s3_bank <= s2_bank;
+            s3_nohist <= s2_nohist;
+            s3_take <= {s2_keep && s2_bank, s2_keep && !s2_bank};
+            s3_fade <= s2_fade;
+            s3_shift <= s2_keep ? leak : 4'd0;
+            s3_delta <= s2_nohist || s2_fade ? 16'd0 : s2_angle;
+            s3_mag <= s2_nohist ? 24'd0 : s2_mag;
         end
     end
 
@@ -206,8 +269,21 @@ module unwrap (
     assign avg_step = avg_diff >>> s3_shift;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             s4_valid <= 1'b0;
+        else
+            s4_valid <= s3_valid && !restart;
+    end
+
+    clock_gate u_s4_gate (
+        .clk     (clk),
+        .enable  (s3_valid),
+        .test_en (test_en),
+        .gclk    (s4_clk)
+    );
+
+    always @(posedge s4_clk or negedge rst_n) begin
+        if (!rst_n) begin
             s4_first <= 1'b0;
             s4_bank <= 1'b0;
             s4_nohist <= 1'b0;
@@ -216,16 +292,13 @@ module unwrap (
             s4_avg <= 24'd0;
             s4_step <= 24'd0;
         end else begin
-            s4_valid <= s3_valid && !restart;
-            if (s3_valid) begin
-                s4_first <= s3_first;
-                s4_bank <= s3_bank;
-                s4_nohist <= s3_nohist;
-                s4_fade <= s3_fade;
-                s4_acc <= acc_base + {{16{s3_delta[15]}}, s3_delta};
-                s4_avg <= avg_base;
-                s4_step <= avg_step[23:0];
-            end
+            s4_first <= s3_first;
+            s4_bank <= s3_bank;
+            s4_nohist <= s3_nohist;
+            s4_fade <= s3_fade;
+            s4_acc <= acc_base + {{16{s3_delta[15]}}, s3_delta};
+            s4_avg <= avg_base;
+            s4_step <= avg_step[23:0];
         end
     end
 
@@ -246,20 +319,31 @@ module unwrap (
     end
 
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            rec_valid <= 1'b0;
+        else
+            rec_valid <= s4_valid && !restart;
+    end
+
+    // Load the stored word and the record only with a valid update
+    clock_gate u_record_gate (
+        .clk     (clk),
+        .enable  (s4_valid),
+        .test_en (test_en),
+        .gclk    (record_clk)
+    );
+
+    always @(posedge record_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_word <= 64'd0;
-            rec_valid <= 1'b0;
             rec_first <= 1'b0;
             rec_phase <= 24'd0;
             rec_quality <= 8'd0;
         end else begin
-            rec_valid <= s4_valid && !restart;
-            if (s4_valid) begin
-                write_word <= {6'd0, s4_nohist, s4_fade, avg_new, s4_acc};
-                rec_first <= s4_first;
-                rec_phase <= s4_acc[23:0];
-                rec_quality <= {s4_fade, s4_nohist, avg_code};
-            end
+            write_word <= {6'd0, s4_nohist, s4_fade, avg_new, s4_acc};
+            rec_first <= s4_first;
+            rec_phase <= s4_acc[23:0];
+            rec_quality <= {s4_fade, s4_nohist, avg_code};
         end
     end
 
