@@ -24,17 +24,22 @@ foreach inst [$block getInsts] {
 puts "Root net [$root_net getName]: [net_loads $root_net] loads after taking off the out_clk pad and [llength $macros] SRAMs"
 
 # Build the tree under IHP's fanout limit of 8: two levels of clusters of 8
-# within 60 um, and buffers every 300 um on the H-tree
+# within 60 um, and sg13g2_buf_16 every 500 um on the H-tree. The clusters
+# are driven by sg13g2_buf_8. With sg13g2_buf_16 there too (releases 1.0
+# and 1.1), the 1,005 cluster buffers drew 20 mW of the 31 mW of the clock
+# network at the workload.
 set_propagated_clock [all_clocks]
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -buf_list {sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -sink_clustering_levels 2 \
-  -distance_between_buffers 300 \
+  -distance_between_buffers 500 \
   -balance_levels \
+  -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
 stage_done "clock_tree_synthesis" $start
@@ -77,7 +82,7 @@ proc blocked_point {x y} {
 }
 
 # Buffer a trunk from a clock pad to a mux input: a buffer beside the pad,
-# then one every 400 um, none within half a spacing of the mux. Any buffers
+# then one at every spacing, none within half a spacing of the mux. Any buffers
 # already on the way are removed first. On trial exp7 the mux landed 1,617 um
 # from the adc_clk pad, and a fifth buf_16 at 1,600 um, 17 um from the mux,
 # added a stage: adc_clk's clock insertion rose from 3.35 ns (close2, 1,589 um,
@@ -136,8 +141,11 @@ proc buffer_trunk {mux_iterm pad_iterm spacing name master} {
   puts [format "Trunk %s: %d buffers over %.0f um from the pad to the mux" $name $placed [expr {$length / double($dbu)}]]
 }
 
-# Give adc_clk its trunk, which the tree builder moved to the tree's root
-buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm p2c] 400 adc_clk sg13g2_buf_16
+# Give adc_clk its trunk, which the tree builder moved to the tree's root.
+# A buf_16 every 700 um gives two stages over the 1,617 um: each stage is
+# mostly the buffer's own delay (0.12 ns with 400 um on release 1.1), so
+# fewer, longer stages are faster.
+buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm p2c] 700 adc_clk sg13g2_buf_16
 
 # Drive the core mux from the scan_clk pad directly, and take the SPI mux's
 # branch off through small buffers. The scan_clk pad sits east of the north
@@ -151,6 +159,41 @@ buffer_trunk [$core_mux findITerm A0] [[$block findInst u_pad_adc_clk] findITerm
 set scan_clk_pad [[$block findInst u_pad_scan_clk] findITerm p2c]
 set spi_mux [$block findInst u_core.u_spi_clock_mux.u_cell]
 buffer_trunk [$spi_mux findITerm A1] $scan_clk_pad 400 scan_clk_spi sg13g2_buf_4
+
+# Leave the core clock mux one load, the register tree's root buffer beside
+# it. The tree builder hangs the clock gates' tree on the mux too, with its
+# root 430 um away, and the mux2_2 then took 0.46 ns at a 0.41 ns slew, and
+# the root buffer 0.25 ns more (slow corner, release 1.1's layout).
+set mux_output [$core_mux findITerm X]
+set mux_net [$mux_output getNet]
+lassign [iterm_centre $mux_output] mux_x mux_y
+set nearest ""
+set nearest_distance 1e12
+foreach iterm [$mux_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lassign [iterm_centre $iterm] x y
+  set distance [expr {abs($x - $mux_x) + abs($y - $mux_y)}]
+  if {$distance < $nearest_distance} {
+    set nearest_distance $distance
+    set nearest $iterm
+  }
+}
+set root_buffer [$nearest getInst]
+if {![string match sg13g2_buf_* [[$root_buffer getMaster] getName]]} {
+  puts "Error: the core clock mux's nearest load [$root_buffer getName] is no buffer"
+  exit 1
+}
+set root_output [[$root_buffer findITerm X] getNet]
+foreach iterm [$mux_net getITerms] {
+  if {$iterm ne $mux_output && $iterm ne $nearest} {
+    $iterm disconnect
+    $iterm connect $root_output
+  }
+}
+puts [format "Core mux output: only %s, %.1f um away; %d loads behind it" [$root_buffer getName] \
+  [expr {$nearest_distance / double($dbu)}] [net_loads $root_output]]
 
 # Walk up the tree from a register's clock pin by a number of buffer levels
 proc tree_net_above {clock_iterm levels} {
@@ -312,7 +355,12 @@ proc delay_early_branches {branches target label} {
       lassign [inst_centre $inst] x y
       set name [string map {. _ [ "" ] ""} [string map {\\ ""} [$inst getName]]]
       dict incr delays $name
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [sta_pin [$inst findITerm $pin]] \
+      if {$pin eq ""} {
+        set load_pins [lmap sink $sinks {sta_pin $sink}]
+      } else {
+        set load_pins [sta_pin [$inst findITerm $pin]]
+      }
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
         -buffer_name clkdly_${name}_[dict get $delays $name] -net_name clknet_dly_${name}
       incr added
@@ -324,6 +372,115 @@ proc delay_early_branches {branches target label} {
     }
   }
 }
+
+# Clock each late gate from higher up the register tree. The tree builder
+# puts the clock gates on a tree of their own whose ends arrive about as
+# late as the registers' leaf buffers, and a gate with its own branch of
+# buffers below then adds 0.7 ns, so gated registers were the latest sinks.
+# The gate's new tap is the first net up from the nearest free register
+# whose arrival, plus a buffer beside the tap's driver, lets the gate's
+# registers arrive 0.1 ns ahead of the latest free register. Taps higher
+# up load the H-tree's upper nets, which delays every register below them. Buffers of the gates' tree left without
+# loads are removed.
+proc remove_dead_buffers {net} {
+  while {$net ne "NULL" && [net_loads $net] == 0} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      break
+    }
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc retap_late_gates {free_sinks target} {
+  puts [format "Gate target: %.3f ns at the gated registers" $target]
+  global block dbu
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    estimate_parasitics -placement
+    set clock_pin [$inst findITerm CLK]
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set arrival [get_property [sta_pin $clock_pin] arrival_max_rise]
+    set wanted [expr {$target - ([mean_late $sinks] - $arrival)}]
+    if {$arrival - $wanted < 0.1} {
+      continue
+    }
+
+    # Nearest free register
+    lassign [inst_centre $inst] gate_x gate_y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach sink $free_sinks {
+      lassign [iterm_centre $sink] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $sink
+      }
+    }
+
+    # Walk up to a net that is early enough and has room for one more load
+    set tap ""
+    set net [$nearest getNet]
+    for {set level 0} {$level < 16} {incr level} {
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set tap_arrival [get_property [sta_pin $driver] arrival_max_rise]
+      if {[net_loads $net] < 8} {
+        set tap $net
+        if {$tap_arrival + 0.2 <= $wanted} {
+          break
+        }
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$tap eq ""} {
+      puts "Gate [$inst getName]: no tap found, left on its tree"
+      continue
+    }
+    set old_net [$clock_pin getNet]
+    $clock_pin disconnect
+    remove_dead_buffers $old_net
+    lassign [inst_centre [[net_driver $tap] getInst]] x y
+    set name [string map {. _ [ "" ] ""} [string map {\\ ""} [$inst getName]]]
+    set output [odb::dbNet_create $block clknet_gate_$name]
+    add_clock_buffer clkbuf_gate_$name sg13g2_buf_8 $tap $output $x $y
+    $clock_pin connect $output
+    incr moved
+    puts [format "Gate %s: clock %.3f ns, wanted %.3f ns, tapped from %s at %.3f ns" \
+      [$inst getName] $arrival $wanted [$tap getName] $tap_arrival]
+  }
+  puts "Gates moved to the register tree: $moved"
+}
+
+set free_sinks {}
+foreach iterm [tree_sinks $root_net] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master getType] ne "BLOCK" && [$master getName] ne "sg13g2_slgcp_1"} {
+    lappend free_sinks $iterm
+  }
+}
+estimate_parasitics -placement
+set latest_free 0.0
+foreach sink $free_sinks {
+  set latest_free [expr {max($latest_free, [get_property [sta_pin $sink] arrival_max_rise])}]
+}
+retap_late_gates $free_sinks [expr {$latest_free - 0.1}]
 
 # Gates and their registers
 set gates {}
@@ -355,10 +512,22 @@ foreach iterm $register_pins {
     dict lappend leaves [$driver getInst] $iterm
   }
 }
+# A buffer that drives tree buffers besides its registers is delayed at
+# its registers only. Delayed at its input, it took its whole branch along:
+# on release 1.1 three delay buffers ahead of clkbuf_6_58__f made the
+# registers below its other branches the tree's latest sinks.
 set leaf_branches {}
+set mixed 0
 dict for {inst sinks} $leaves {
-  lappend leaf_branches [list $inst A $sinks]
+  set output [[$inst findITerm X] getNet]
+  if {[net_loads $output] > [llength $sinks]} {
+    lappend leaf_branches [list $inst "" $sinks]
+    incr mixed
+  } else {
+    lappend leaf_branches [list $inst A $sinks]
+  }
 }
+puts "Leaf branches: [llength $leaf_branches], of which $mixed also drive tree buffers"
 
 # Balance the gated branches, then the leaves, against the free registers'
 # mean latency plus 50 ps, which leaves the latest registers where they are

@@ -13,7 +13,8 @@ if {[info exists ::env(CHECK_WORK)]} {
 } else {
   set work_dir $project_dir/build/final_checks/$flow_variant/clock
 }
-set insertion_limit 3.5
+# Release 1.2 keeps 0.3 ns inside the specification's 3.5 ns
+set insertion_limit 3.2
 set modes {func shift capture}
 set corners {slow typ fast}
 

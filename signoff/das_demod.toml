@@ -93,6 +93,15 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches four chains from adc_data[3:0] to the scan exits, which reach out_data[3:0] only in test mode"
 
+# Release 1.2 targets: power at the workload and setup margin at the slow corner
+[[goal]]
+figure = "power_mw"
+max = 97.0
+
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
+
 # Output pads at the board load
 [[timing.macro_pin]]
 name = ["u_pad_out_*/pad", "u_pad_spi_miso/pad"]
