@@ -51,26 +51,37 @@ puts [format "Standard cells: %d, %.0f um2 (%d flops, scan adds %.0f um2)" \
   $cell_count $cell_area $flop_count $scan_extra]
 puts [format "Macros: %.0f um2" $macro_area]
 
-# Size the core for the target utilization once scan, tree and repair have grown the cells
+# Size the core for the target utilization once scan, tree and repair have
+# grown the cells, and compare it with the fixed outline
 set planned_cells [expr {($cell_area + $scan_extra) * $tree_repair_growth}]
 set core_area [expr {($macro_area + $planned_cells) / $target_utilization}]
-set core_width [expr {sqrt($core_area * $core_aspect)}]
-set core_height [expr {$core_width / $core_aspect}]
-puts [format "Planned cells %.0f um2, core %.0f um2, %.1f x %.1f um" \
-  $planned_cells $core_area $core_width $core_height]
+set sized_width [expr {sqrt($core_area * $core_aspect)}]
+set sized_height [expr {$sized_width / $core_aspect}]
+puts [format "Planned cells %.0f um2, core for %.0f%%: %.0f um2, %.1f x %.1f um" \
+  $planned_cells [expr {100 * $target_utilization}] $core_area $sized_width $sized_height]
+lassign $core_outline core_width core_height
+set planned_utilization [expr {($macro_area + $planned_cells) / ($core_width * $core_height)}]
+puts [format "Fixed core %.2f x %.2f um: planned utilization %.1f%%" \
+  $core_width $core_height [expr {100 * $planned_utilization}]]
+lassign $utilization_band low high
+if {$planned_utilization < $low || $planned_utilization > $high} {
+  puts [format "Error: planned utilization %.1f%% is outside %.0f%% to %.0f%%" \
+    [expr {100 * $planned_utilization}] [expr {100 * $low}] [expr {100 * $high}]]
+  exit 1
+}
 
 # Keep the west pads, the longest side, in one row between the corners
 set west_pads [llength $pad_order(west)]
 set min_die_height [expr {$west_pads * $pad_width + ($west_pads + 1) * 2.0 + 2 * ($io_offset + $pad_length)}]
 set min_core_height [expr {$min_die_height - 2 * $core_margin}]
 if {$core_height < $min_core_height} {
-  puts [format "Core height raised from %.1f to %.1f um for the west pads" $core_height $min_core_height]
-  set core_height $min_core_height
+  puts [format "Error: core height %.1f um is below the %.1f um that the west pads need" $core_height $min_core_height]
+  exit 1
 }
 
 # Snap the core to whole sites and rows, its origin to the track grid
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {round($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_x [expr {round($core_margin / $site_width) * $site_width}]
 set core_y [expr {round($core_margin / $row_height) * $row_height}]
 set die_width [expr {ceil($core_x + $core_width + $core_margin)}]

@@ -34,6 +34,10 @@ set target_utilization 0.53
 set utilization_band {0.48 0.58}
 set core_aspect 1.3
 set tree_repair_growth 1.18
+
+# Core outline of releases 1.0 and 1.1 (width, height in um). Release 1.2
+# keeps their die and pad ring, so it is fixed here rather than derived.
+set core_outline {2682.24 2063.88}
 set site_width 0.48
 set row_height 3.78
 
