@@ -7,6 +7,7 @@ source $project_dir/flow/clock_tree.tcl
 set start [clock seconds]
 load_corners $stage_dir/11_droute.odb {slow fast}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 protect_port_nets
 
 # Host outputs stay with the output step, as in the functional repair
@@ -29,9 +30,12 @@ report_corner_slacks
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 stage_done "extraction" $start
 
-# Repeat the round until the rerouted database meets setup and hold: on run
+# Repeat the round until the rerouted database meets the setup target and hold: on run
 # gap the rerouted nets of a round took 0.15 ns of the setup it had repaired,
 # so later rounds repair with more margin
+# Release 1.2 holds setup 0.1 ns above zero at sign-off, which the flow's
+# extraction has matched within 5 ps; rounds go on until it is met
+set setup_target 0.12
 set spef_prefix $report_dir/eco_round0
 for {set round 0} {$round < 4} {incr round} {
   # Note each cell's master and place, to find what the repairs touch
@@ -97,6 +101,64 @@ for {set round 0} {$round < 4} {incr round} {
   repair_timing -setup -setup_margin [expr {$round == 0 ? 0.1 : 0.2}] -skip_buffering -skip_buffer_removal
   unset_dont_touch $delay_cells
 
+  # Give a weak gate on a path short of the setup target a buffer beside it
+  # for its long net. The kit has no stronger nand3 or o21ai to size to, and
+  # setup repair does not buffer here. On run r12a two such nets, of 48 and
+  # 50 fF behind an o21ai_1 and a nand3_1, took 0.62 and 0.70 ns at 0.67 and
+  # 0.77 ns of slew on the CORDIC path that ended at +0.017 ns.
+  set buffered 0
+  set drivers [dict create]
+  foreach path [find_timing_paths -path_group adc_clk -scenes slow -sort_by_slack \
+    -group_path_count 50 -endpoint_path_count 1 -slack_max $setup_target] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[get_property $pin direction] ne "output" || [dict exists $drivers $name]} {
+        continue
+      }
+      dict set drivers $name 1
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_buf_* [get_property $cell ref_name]] || [get_property $pin slew_max] < 0.4} {
+        continue
+      }
+      set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]
+      set box [[sta::sta_to_db_inst $cell] getBBox]
+      puts [format "Slow net, round %d: %s (%s) at %.0f ps of slew, %d loads, buffered" \
+        $round $name [get_property $cell ref_name] [expr {[get_property $pin slew_max] * 1e3}] [llength $loads]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name slowbuf_${round}_$buffered -net_name slownet_${round}_$buffered
+      incr buffered
+    }
+  }
+
+  # Buffer an SRAM input whose slew comes within 0.15 ns of the macro's limit
+  # of 0.595 ns, beside the pin. On run r12a sign-off read 0.612 ns at
+  # A_DIN[8] of g_iq[6], 0.15 ns more than at its o21ai_1 driver 80 um away,
+  # where repair had seen the net within its margin.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if {[get_property $pin slew_max] < 0.445} {
+        continue
+      }
+      lassign [iterm_centre $iterm] x y
+      puts [format "Slow SRAM input, round %d: %s at %.0f ps of slew, buffered" \
+        $round [get_full_name $pin] [expr {[get_property $pin slew_max] * 1e3}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name slowbuf_${round}_$buffered -net_name slownet_${round}_$buffered
+      incr buffered
+    }
+  }
+  puts "Slow nets buffered, round $round: $buffered"
+
   # Clock a flop that sizing left short of setup later, by a buffer at its
   # clock pin, where the paths that it launches have 0.3 ns to give and its
   # clock insertion stays 0.15 ns inside the limit. On run close2 sizing
@@ -106,7 +168,7 @@ for {set round 0} {$round < 4} {incr round} {
   # cells took 0.14 and 0.15 ns from the sized endpoint in two rounds (+0.100
   # to -0.042 ns, +0.151 to -0.001 ns).
   set skewed 0
-  set clock_limit 3.5
+  set clock_limit 3.2
   set short {}
   foreach path [find_timing_paths -path_group adc_clk -scenes slow -sort_by_slack \
     -group_path_count 8 -endpoint_path_count 1 -slack_max 0.2] {
@@ -211,7 +273,7 @@ for {set round 0} {$round < 4} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts [format "ECO round %d: worst setup %.3f ns, worst hold %.3f ns on the rerouted database" $round $setup $hold]
-  if {$setup >= 0 && $hold >= 0} {
+  if {$setup >= $setup_target && $hold >= 0} {
     break
   }
 }
