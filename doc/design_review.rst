@@ -7,7 +7,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The bench runs are those of the
 verification plan. Rows R14 to R17 review the change of release 1.1,
-``STATUS.faded``, in the same way.
+``STATUS.faded``, and rows R18 to R21 the clock gates and clock tree of
+release 1.2, in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +104,23 @@ verification plan. Rows R14 to R17 review the change of release 1.1,
      - low
      - None, because a scan flop would change the base layers. The interface specification states it (Test mode).
      - bench ``test=fade`` on the RTL and in the gate-level simulations of the ECO's netlists
+   * - R18
+     - Registers with reset values other than zero behind a gate that opens only on register writes: in simulation the reset synchronizer's output is low from time zero without a falling edge, so they keep zero. ``LEAK`` then reads 0 for 4, and the quality byte differs from the model.
+     - medium
+     - The gates of the pending gain, the pending threshold and leak, and the read-back copies also open while the core reset is asserted. In the chip the reset is asynchronous, and the open gate changes nothing.
+     - bench ``test=spi`` (every reset value read back), ``test=offset`` and ``test=overrun`` (the quality byte)
+   * - R19
+     - With 4,690 of 7,240 flops behind gates, and the gates on a tree of their own as deep as the registers' leaf buffers, each gate and its own buffers add about 0.7 ns, so the gated registers become the latest sinks and the insertion delay rises above the 3.2 ns target.
+     - medium
+     - A gate whose registers would arrive later than 0.1 ns ahead of the latest free register is clocked from higher up the register tree, through a buffer beside the tap.
+     - own clock insertion check (limit 3.2 ns) on the final layout
+   * - R20
+     - A gate whose test enable is tied low or to ``test_mode`` alone stops the clock of its registers in scan shift whenever its functional enable is low, and their chain shifts nothing.
+     - high
+     - Every gate's test enable is ``scan_en``.
+     - own scan shift simulation through all four chains of the final netlist
+   * - R21
+     - The conjugate product's 142 hold registers stand beside eight history macros in two rows 1,300 um apart, on one gate. The tree builder put registers 990 um apart on one leaf buffer, whose clock pins then had a 173 ps slew at the typical corner at the tree stage (limit 150 ps).
+     - medium
+     - None in the tree. The tree stage estimates clock wires at 2.49 ohm/um, about three times the 0.85 ohm/um of release 1.1's extracted trunk, and routed and extracted the same registers' slew is 107 ps (run ``r12a``). A split of such leaves by span (134 ps at the tree stage) was tried and not kept.
+     - sign-off ``clocks`` (clock-pin slew at the typical corner)

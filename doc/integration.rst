@@ -440,12 +440,14 @@ every chain is in the scan chain report of the hand-off. A load takes as many
 shift cycles as the longest chain. The SRAM macros are not in the chains, and
 BIST tests them.
 
-Release 1.1 adds the ``STATUS.faded`` flop without a scan input, because it
-is a spare ``sg13g2_dfrbpq_1`` of release 1.0. It stays off the chains, which
-keep their 7,238 flops and their order. Scan can neither load nor observe
-it, so its faults and those of the twelve spare gates around it (the set and
-clear logic and the read select in front of ``read_word[4]``) are not tested
-by scan. The bench and the netlist simulations exercise them.
+In release 1.2 the four chains hold every one of the 7,240 flops, 1,810
+each, ``STATUS.faded`` included. The 93 clock gates pass the clock while
+``scan_en`` is high, so every flop shifts whatever the gates' functional
+enables hold. In capture, ``scan_en`` is low and each gate follows its
+functional enable, as in operation, so a gated register captures only when
+its enable, itself loaded by scan, is set. Release 1.1 kept the 7,238 flops
+of release 1.0 on the chains and its ``STATUS.faded`` flop, a spare
+``sg13g2_dfrbpq_1`` without a scan input, off them.
 
 The two clock muxes are plain multiplexers. Change ``test_mode`` only while
 ``rst_n`` is low, so that a glitch on either clock tree meets flops held in
@@ -486,9 +488,10 @@ group. Each group N holds ten cells, whose outputs are left open:
      - ``sg13g2_dfrbpq_1``
      - D and CLK on ``spare_N_lo``, RESET_B on ``spare_N_hi``
 
-Release 1.1 was made this way, by scripts that ``make signoff`` runs on
-release 1.0's final database (``eco/``). Use them as the pattern for the
-next change:
+Release 1.2, built on all layers, places the same 128 groups again and
+uses none (``doc/spares.csv``). Release 1.1 was made as a metal-only ECO,
+by the scripts in ``eco/`` of commit bc59c98 on release 1.0's final
+database. Use them as the pattern for a metal-only change of release 1.2:
 
 1. Rebuild release 1.0's final database from this checkout. ``make finish
    views`` does it, and ``make check-start`` compares the rebuilt start with
@@ -533,11 +536,12 @@ next change:
     and TopMetal1, TopMetal2 and their vias to the release
     (``signoff/das_demod_1_1.toml``, ``[frozen]``).
 
-The patch uses four groups (79, 87, 88 and 95). Counted over the complete
-groups that no change has used, the spare reach after release 1.1 is
-beyond 150 um for part of the core around them (Layout figures), so the
-next change there must use groups farther away or take cells from the
-groups that release 1.1 opened.
+Release 1.1's patch used four groups (79, 87, 88 and 95), after which the
+spare reach over the unused groups was beyond 150 um for part of the core
+around them. Release 1.2 starts again with every group complete (Layout
+figures). In step 1, rebuild release 1.2's final database and compare it
+with the release in the same way, and in step 6 the new flop is a plain
+spare flop outside the chains as before.
 
 Layout figures
 --------------

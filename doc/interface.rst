@@ -4,8 +4,8 @@ Interface specification
 This is what you see at the pins of ``das_demod`` and in its registers. It
 is complete enough to verify the chip from. The datapath arithmetic behind the
 output bytes is in the chip specification (``doc/specification.rst``). It
-describes release 1.1, which adds ``STATUS.faded`` to release 1.0 (Release
-changes).
+describes releases 1.1 and 1.2, which add ``STATUS.faded`` to release 1.0.
+Release 1.2 has the function of release 1.1 (Release changes).
 
 Ports
 -----
@@ -172,7 +172,7 @@ writes. Frequency registers exist for f < ``NUM_FREQ``.
      - ``ID``
      - R
      - 0xDA5D0104 (F = 4)
-     - {16'hDA5D, 8'h01, 8'(NUM_FREQ)}. Release 1.1 keeps version 0x01. It only adds ``STATUS.faded``, which reads 0 and ignores writes on release 1.0, so host software for either release runs on both
+     - {16'hDA5D, 8'h01, 8'(NUM_FREQ)}. Releases 1.1 and 1.2 keep version 0x01. They only add ``STATUS.faded``, which reads 0 and ignores writes on release 1.0, so host software for any release runs on all three
    * - 0x01
      - ``CONTROL``
      - RW
@@ -320,5 +320,7 @@ is bypassed so that ``rst_n`` drives every reset directly, the four scan chains
 enter on ``adc_data[3:0]`` and leave on ``out_data[3:0]``, and ``scan_en``
 selects shift. ``test_mode`` and ``scan_en`` are held at 0 in operation.
 
-In release 1.1 the flop of ``STATUS.faded`` is a spare flop outside the scan
-chains, so scan does not test it or the gates that drive it.
+Every flop is on one of the four chains, which hold 1,810 flops each in
+release 1.2. In release 1.1 the flop of ``STATUS.faded`` is a spare flop
+outside the chains, so scan does not test it or the gates that drive it
+there. Clock gates pass the clock while ``scan_en`` is 1.

@@ -420,6 +420,58 @@ while ``spi_cs_n`` is high or while the core holds it blocked, and is never
 released by anything but the fall of ``spi_cs_n`` (interface specification,
 Resets).
 
+Registers that load only under a condition are clocked through clock gates
+(``sg13g2_slgcp_1``), one gate for each enable. The gate's test enable is
+``scan_en``, so every gate passes the clock in scan shift, and in capture the
+functional enable decides as in operation. Valid bits, request strobes,
+counters, flags and synchronizers are never gated, nor is the SPI frame
+logic on ``spi_sck``. Release 1.2 adds the gates of the units after the
+decimation, whose registers load at most once in eight cycles, and of the
+register block, whose words load only on register writes and reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - gated flops
+     - enables
+   * - channelizer (NCOs, CIC filters, pulse control)
+     - 60
+     - 2,448
+     - register writes, pulse acceptance, comb and result loads (release 1.0)
+   * - conjugate product
+     - 8
+     - 430
+     - record valid, SRAM read slots, the two multiply halves, finish
+   * - combiner
+     - 6
+     - 276
+     - gain writes and loads, each stage's input valid
+   * - CORDIC
+     - 9
+     - 767
+     - each stage's input valid
+   * - unwrap
+     - 7
+     - 354
+     - threshold and leak writes and loads, each stage's input valid
+   * - register block
+     - 3
+     - 415
+     - register writes, register reads
+
+A register behind a gate holds its value between loads, where it used to
+take an unused value each cycle. Every reader of such a register samples it
+together with the valid bit that was loaded with it, so the outputs are
+those of release 1.1 in every cycle. The gates of the pending gain, the
+pending threshold and leak, and the register block's read-back copies also
+open while the core reset is asserted. These registers have reset values
+other than zero, and the reset synchronizer's output is low from power-up
+with no falling edge, so the gate lets a simulation's first clock edge load
+them. In the chip their reset is asynchronous and the open gate changes
+nothing.
+
 Clock gates, the two clock muxes and the synchronizers are instances of the
 wrappers ``clock_gate``, ``clock_mux`` and ``sync_bit``, which map onto the
 kit's cells.

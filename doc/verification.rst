@@ -111,6 +111,8 @@ specified operation:
      - Bits 7:0 of the low partial product pass the adder without carry and are dropped by the shift by 11.
    * - ``pulse_copy_prev`` stuck at 0 in an NCO
      - It only adds NCO loads while the channelizer is idle, and the phase is loaded again at the next accepted pulse.
+   * - ``write_event`` stuck at 1 as the condition of the register block's read-back copies (release 1.2)
+     - The copies' clock gate opens only on a write event once the core reset is released, and while the reset holds them, so the condition selects nothing. At the edge that releases the reset the held address is its reset value 0, the read-only ``ID``, which names no copy. The sign-off command's proof did not finish within its time, and this reasoning stands in for it.
 
 Own layout checks
 -----------------
@@ -132,8 +134,8 @@ each. The output is written to ``build/final_checks/VARIANT/``.
      - bad input it was shown failing on
    * - ``check-clock`` (``CLOCK INSERTION``)
      - latest arrival of the rising clock edge from the clock's pad to every flip-flop and SRAM clock pin, for ``adc_clk`` and ``spi_sck`` in func, ``scan_clk`` in shift and capture, at the slow, typical and fast corners
-     - at most 3.5 ns
-     - four ``sg13g2_dlygate4sd3_1`` inserted between the ``adc_clk`` trunk and the core clock mux (5.54 ns at slow, 3.54 ns at typical)
+     - at most 3.2 ns, the release 1.2 target 0.3 ns inside the specification's 3.5 ns
+     - four ``sg13g2_dlygate4sd3_1`` inserted between the ``adc_clk`` trunk and the core clock mux (5.54 ns at slow, 3.54 ns at typical, on release 1.0), and release 1.1's final database (3.479 ns for ``adc_clk``, 3.276 ns for ``scan_clk``), which passed at 3.5 ns
    * - ``check-layout`` (``DECAP AND SPARE``)
      - decap cell area over the standard-cell area without fill and decap
      - at least 5%
@@ -142,10 +144,6 @@ each. The output is written to ``build/final_checks/VARIANT/``.
      - distance from the centre of every other standard cell to the centre of the nearest complete spare group that no change has used (a used spare counts as a standard cell)
      - at most 150 um
      - the spare group nearest the core centre removed (424 cells beyond, up to 197 um)
-   * - ``check-masks`` (``MASK CHECK``)
-     - flat XOR of every layer and datatype of two GDS files, fill and texts included. Only Metal1 to Metal5 and Via1 to Via4 may differ
-     - no other layer changed
-     - a 1 um Activ square added to release 1.0's GDS (``make check-masks-fault``, ``Activ.drawing 1/0``)
    * - ``check-tm2`` (``TM2 SPACING``)
      - space between TopMetal2 lines (GDS 134/0, straps and ring included) where one line is wider than 5 um and their facing edges run side by side for more than 50 um, the kit's recommended rule TM2.bR
      - at least 5 um
@@ -163,17 +161,14 @@ figures differ from those on the sign-off parasitics by less than 0.1 ns.
 
 ``make final-check-faults`` builds each bad input of the table from the final
 database or GDS and passes only if every check ends with its FAIL line.
-``make check-masks-fault`` does the same for the mask check, which
-``make signoff`` runs between release 1.0's and release 1.1's GDS.
 
-Two more scripts serve the ECO of release 1.1. ``eco/compare_registers.py``
-compares two synthesized netlists register by register on 4,096 random
-patterns, which is a signature and not a proof. ``make check-start`` compares
-the rebuilt release 1.0 database with the release through its spare list,
-pinout and DEF checksum, and ``make check-start-fault`` shows it failing on a
-spare list with one cell turned over and on a DEF with one more line.
-``make eco-compare-fault`` shows the comparison finding ``overrun_flag``
-once its input is tied to 0.
+Release 1.1's ECO had three more checks, which stay with its sources at
+commit bc59c98: a register-by-register comparison of two synthesized
+netlists on 4,096 random patterns (a signature, not a proof), a check that
+the rebuilt release 1.0 database equals the release through its spare list,
+pinout and DEF checksum, and a flat XOR of every GDS layer against release
+1.0's, in which only Metal1 to Metal5 and Via1 to Via4 may differ. Each was
+shown failing on a bad input there.
 
 Results of the closure run
 --------------------------

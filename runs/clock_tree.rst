@@ -1,6 +1,127 @@
 Clock tree
 ==========
 
+Release 1.2
+-----------
+
+This section covers the tree of release 1.2 as ``make finish`` built it on
+run ``r12a`` (a fresh clone, eight threads), and the trials on release 1.1's
+placed database that decided its structure. The figures come from the
+clock reports that the flow writes after each stage (``flow/clock_report.tcl``,
+one corner at a time, 5% derates): at the tree stage with placement
+parasitics, and after detailed routing with the routed wires extracted.
+
+Release 1.1's tree drew 31.2 mW of its 109.9 mW at the workload (sign-off
+of run ``rel11``, by ``scripts/power_units.py``), mostly in 1,005 cluster
+buffers of sg13g2_buf_16 at about 20 uW each. Its latest sink,
+``freq[1].u_cic_i.integrator4[2]``, arrived at 3.48 ns at the slow corner,
+and the path to it showed three causes: the core clock mux drove the
+register tree's root and the gates' tree root 430 um away (0.46 ns at a
+0.41 ns slew, then 0.25 ns in the next buffer), four trunk buffers of
+0.12 ns each over 1,494 um, and three balancing buffers ahead of a buffer
+that drove both registers and further tree buffers, so that the registers
+below its other branches were delayed with it.
+
+What ``flow/8_cts.tcl`` does in release 1.2:
+
+* The H-tree keeps sg13g2_buf_16, now every 500 um, and the two clustering
+  levels use sg13g2_buf_8 (``-sink_clustering_buffer``). No dummy loads.
+* The adc_clk trunk has a buf_16 every 700 um, two stages over the
+  1,584 um to the mux.
+* The core mux's only load is the register tree's root buffer beside it;
+  the gates' tree hangs on that buffer's output.
+* A gate whose registers would arrive later than 0.1 ns ahead of the latest
+  free register is clocked from higher up the register tree, through an
+  sg13g2_buf_8 beside the tap's driver (3 of the 93 gates on ``r12a``).
+* A leaf buffer that drives further tree buffers besides its registers is
+  balanced at its registers only (20 such leaves on ``r12a``).
+
+.. list-table:: adc_clk at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (``rel11``)
+     - release 1.2 (``r12a``)
+   * - sinks: free flops, gated flops, SRAMs
+     - 4,707, 2,448, 10
+     - 2,467, 4,690, 10
+   * - tree stage: latency (middle of early and late), latest arrival
+     - 2.801 to 3.515 ns, 3.719 ns
+     - 2.220 to 3.062 ns, 3.250 ns
+   * - tree stage: clock-pin slew, worst, typical corner
+     - 54 ps
+     - 173 ps
+   * - routed: latency, latest arrival
+     - 2.490 to 3.215 ns, 3.403 ns
+     - 1.745 to 2.524 ns, 2.679 ns
+   * - routed: clock-pin slew, worst, typical corner
+     - 50 ps
+     - 107 ps
+   * - clock gates
+     - 60
+     - 93
+   * - tree buffers (buf_16, buf_8, buf_4)
+     - 1,891, 11, 1
+     - 1,251, 648, 2
+   * - balancing delay buffers
+     - 474
+     - 389
+   * - dummy loads
+     - 502
+     - 0
+
+The placement estimate uses the platform's clock wire resistance of
+2.49 ohm/um. On release 1.1's extraction a 400 um trunk segment had 340 ohm
+and 48 fF, about 0.85 ohm/um, so the estimate overstates long clock wires,
+and the routed latencies come out 0.5 ns lower. The worst clock-pin slew at
+the tree stage, 173 ps on registers of the conjugate product's hold gate
+that the tree builder put 990 um apart on one leaf buffer, is 107 ps routed
+(limit 150 ps at the typical corner). A split of such leaves by span was
+tried (trial t4: 134 ps at the tree stage) and not kept, since the routed
+slew passes.
+
+.. list-table:: Trials on release 1.1's placement (``rel11``'s 6_detail.odb), tree stage, slow corner
+   :header-rows: 1
+
+   * - trial
+     - change
+     - latest arrival
+     - own power estimate, registers and tree
+   * - release 1.1
+     - as built
+     - 3.719 ns
+     - 58.3 mW
+   * - t1 (first)
+     - buf_4 clusters, buf_8 H-tree every 300 um, buffer after the mux
+     - 4.02 ns at the worst sink
+     - not estimated
+   * - t1
+     - buf_8 clusters, buf_16 H-tree every 500 um, mux drives its root only, two-stage trunk, mixed leaves balanced at their registers
+     - 3.243 ns
+     - 47.0 mW
+   * - t2
+     - as t1 with buf_4 clusters
+     - 3.413 ns
+     - 42.4 mW
+   * - t3
+     - as t1 with late gates tapped from the register tree
+     - 3.121 ns
+     - 47.1 mW
+
+Trial t2 saved 4.6 mW more than t1 for 0.17 ns of insertion delay, and
+release 1.2 kept buf_8. On t1 the gated registers were the latest sinks
+(up to 3.056 ns against 2.899 ns for free flops), which the gate taps of
+t3 removed. On the first t1 the mux buffer stood in series with the root
+buffer, and four balancing buffers ahead of a mixed leaf (``clkbuf_6_58__f``)
+made its other branches 0.7 ns late, which led to the balancing change.
+The estimates are ``scripts/power_estimate.tcl`` with the workload's
+activity of run ``rel11``, matched by name (these trials keep release 1.1's
+netlist): 110.3 mW in all for release 1.1 at the tree stage, 98.9 mW for t1
+and 94.3 mW for t2.
+
+Releases 1.0 and 1.1
+--------------------
+
 This record covers ``FLOW_VARIANT=repair make do-cts`` on the placed
 database of the ``repair`` variant (``build/flow/repair/6_detail.odb``),
 with 4 threads, and the clock reports that the target runs after it, one
@@ -8,7 +129,7 @@ corner loaded at a time (``flow/clock_report.tcl``). The stage takes 1.4
 minutes and each report about a minute.
 
 Structure
----------
+~~~~~~~~~
 
 The tree builder runs with IHP's fanout limit in mind: clusters of 8 within
 60 um, two levels of clustering, buffers every 300 um on the H-tree and
@@ -44,7 +165,7 @@ The SPI tree (83 flops behind ``u_core.u_spi_clock_mux.u_cell``) is left as
 the tree builder made it, apart from the fanout split at its root.
 
 Figures
--------
+~~~~~~~
 
 Latency is the middle of a register's early and late clock arrival, from
 the adc_clk port (its driving cell and the pad included), with the SDC's
@@ -106,7 +227,7 @@ register against the earliest of a capturing one::
 (from the first run, where the gates' own clock pins were still early).
 
 Runs that decided the structure
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +267,7 @@ balancing the leaves took that back to 0.29 ns for 0.1 ns more latest
 arrival.
 
 Not done or not checked
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 * All figures are at placement, with the platform's wire RC for every
   corner; the routed figures are in the routing record.
