@@ -37,7 +37,42 @@ and its gates are spare cells of release 1.0 (the flop is an
 that only those masks are made again. A spare flop has no scan input, which
 is why the new flop is not on a scan chain.
 
-``make eco-sources`` writes the sources of release 1.1, the RTL and
-testbench of release 1.0 with the patches in ``eco/`` applied. Release 1.1
-is the design, flow and views of commit bc59c98, signed off on run
-``rel11``.
+The sources of release 1.1 were the RTL and testbench of release 1.0 with
+the patches in ``eco/`` applied (``make eco-sources`` at commit bc59c98).
+Release 1.1 is the design, flow and views of commit bc59c98, signed off on
+run ``rel11``.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, ports, registers, ``ID`` and pinout of release
+1.1, in the same die, and is built again on all layers. It draws less power
+at the workload and keeps more margin on the clock insertion delay. Release
+1.1's RTL and testbench are now the sources in ``rtl/`` and ``tb/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - what it gained (sign-off of run ``r12b``)
+   * - clock gates on the registers of the conjugate product, combiner, CORDIC, unwrap and register block that load at most once in eight cycles or on register writes and reads: 33 gates, 2,242 flops (chip specification, Clocks and resets)
+     - ``rtl/conj_product.v``, ``rtl/combiner.v``, ``rtl/cordic.v``, ``rtl/cordic_stage.v``, ``rtl/unwrap.v``, ``rtl/spi_regs.v``, ``rtl/das_core.v``
+     - registers 29.2 to 22.0 mW; CORDIC 5.8 to 1.2 mW, unwrap 1.5 to 0.3 mW, register block 1.9 to 0.1 mW (logic included, ``scripts/power_units.py``)
+   * - clock tree: sg13g2_buf_8 cluster buffers, no dummy loads, the core mux driving one buffer, a two-stage ``adc_clk`` trunk, late gates clocked from higher up the tree, balancing at the registers of mixed leaves
+     - ``flow/8_cts.tcl``
+     - clock network 31.2 to 15.7 mW; ``adc_clk`` insertion 3.479 to 2.739 ns at the slow corner
+   * - routed ECO buffers the weak drivers of long nets on paths short of +0.12 ns and SRAM inputs near their slew limit
+     - ``flow/11_eco.tcl``
+     - setup +0.177 ns (first full run ``r12a`` without it: +0.017 ns, and one SRAM input over its slew limit)
+   * - the core outline of release 1.1 is fixed rather than derived from the synthesized area
+     - ``flow/settings.tcl``, ``flow/2_floorplan.tcl``
+     - the same die and pad ring; utilization 52.3%
+   * - ``STATUS.faded`` is a scan flop on a chain
+     - synthesis and scan of the whole RTL
+     - four chains of 1,810 flops, every flop on one
+
+Power at the workload is 84.9 mW against 109.9 mW for release 1.1
+(``runs/power.rst``). Latency (43 cycles, spread 0) and the position rate
+(one every 8 cycles) are those of release 1.1, and the bench checks every
+output byte as before.

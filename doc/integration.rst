@@ -75,6 +75,34 @@ supply pair, ``adc_clk`` at west position 12 and ``out_clk`` at east
 position 8. The core power of the workload and the static IR drop at that
 power are given under Layout figures.
 
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command measures the power on the bench's workload run (four
+live frequencies, full-scale input, range 2,048, several pulses), at
+100 MHz, the typical corner (1.20 V, 25 C) and 10 pF on every output pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (``rel11``)
+     - release 1.2 (``r12b``)
+   * - whole chip
+     - 109.9 mW
+     - 84.9 mW
+   * - output and input pads (board loads of 10 pF at 100 MHz on ``out_clk``)
+     - 24.3 mW
+     - 24.3 mW
+   * - core: standard cells and SRAM macros
+     - 85.6 mW
+     - 60.6 mW
+
+Size the 1.2 V supply for the core figure with margin for your workload
+and temperature, about 51 mA at the typical corner in release 1.2.
+The pads' share follows the board's load on the outputs. The split by unit
+is in the power record (``runs/power.rst``).
+
 Power-up and reset
 ------------------
 
@@ -547,9 +575,9 @@ Layout figures
 --------------
 
 These figures come from the runs that the sign-off command passed: run
-close3 for release 1.0 (sign-off at commit b0720f8) and run rel11 for
-release 1.1 (sign-off at commit bc59c98), each ``make signoff`` in a clean
-checkout.
+close3 for release 1.0 (sign-off at commit b0720f8), run rel11 for release
+1.1 (sign-off at commit bc59c98) and run r12b for release 1.2 (sign-off at
+commit 8e8772f), each ``make signoff`` in a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -557,46 +585,64 @@ checkout.
    * - figure
      - release 1.0
      - release 1.1
+     - release 1.2
      - limit
    * - host outputs into 10 pF, setup and hold margin
      - setup +2.67 ns at the slow corner, hold +0.12 ns at the fast corner (the flow's clock report after the ECO)
      - every port budget passes in sign-off (the same output paths)
+     - every port budget passes in sign-off
      - 0 ns
    * - clock insertion from the ``adc_clk`` pad, latest, operation at the slow corner
      - 3.48 ns
      - 3.48 ns
-     - 3.5 ns
+     - 2.74 ns
+     - 3.5 ns (3.2 ns target of release 1.2)
    * - clock insertion from the ``scan_clk`` pad, test modes at the slow corner
      - 3.27 ns
      - 3.28 ns
-     - 3.5 ns
+     - 2.73 ns
+     - 3.5 ns (3.2 ns target of release 1.2)
    * - worst hold margin inside the chip
      - +0.050 ns at the fast corner, in operation and in the test modes
+     - +0.050 ns
      - +0.050 ns
      - 0 ns
    * - worst setup margin, operation at the slow corner
      - +0.113 ns
      - +0.113 ns
-     - 0 ns
+     - +0.177 ns
+     - 0 ns (+0.10 ns target of release 1.2)
+   * - power at the workload, typical corner
+     - 110.0 mW
+     - 109.9 mW
+     - 84.9 mW
+     - 97.0 mW target of release 1.2
    * - static IR drop of the core supply
      - 0.54% (6.5 mV) at 110.0 mW of workload power
      - 0.54% (6.5 mV) at 109.9 mW
+     - 0.43% (5.1 mV) at 84.9 mW
      - 1.6%
    * - scan chain lengths
      - chains 0 and 1 with 1,810 flops, chains 2 and 3 with 1,809
-     - the same chains
+     - the same chains, ``STATUS.faded`` off them
+     - four chains of 1,810 flops, every flop on one
      - balanced
    * - spare groups in the committed spare list
      - 128, every cell within 142.9 um of one
-     - 124 complete and unused, 1,046 cells beyond 150 um of them, farthest 231.4 um (``doc/spares_1_1.csv``)
+     - 124 complete and unused, 1,046 cells beyond 150 um of them, farthest 231.4 um
+     - 128, every cell within 142.2 um of one
      - every cell within 150 um of a group
+   * - core utilization (standard cells without fill and decap, and macros, over the core)
+     - 52.9%
+     - 52.9%
+     - 52.3%
+     - 51% to 55% (53% planned)
 
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.0's final layout to
-``build/flow/base/views/``, and ``make eco-views`` writes release 1.1's to
-``build/flow/eco/views/``:
+``make views`` writes the views of the final layout to
+``build/flow/base/views/``:
 
 .. list-table::
    :header-rows: 1
@@ -616,9 +662,7 @@ Hand-off views
    * - ``pinout.csv``
      - every pad of the ring, one row each (committed as ``doc/pinout.csv``)
    * - ``spares.csv``
-     - every spare cell with its place and tie connections, for a metal-only change (release 1.0's committed as ``doc/spares.csv``)
-   * - ``spares_1_1.csv``
-     - release 1.1 only: the same list with the net and driver of each input and the state of each cell, ``free`` or ``used by`` its patch cell (committed as ``doc/spares_1_1.csv``)
+     - every spare cell with its place and tie connections, for a metal-only change (committed as ``doc/spares.csv``)
 
 The pinout lists the 55 pads counter-clockwise from the south-west corner,
 with positions on a side counted in the same direction. Its columns are the
@@ -631,9 +675,8 @@ and the tie cell that drives it, and a row for each tie cell's output. Its
 other columns are the group, instance, cell, placement point in um (the
 lower-left corner, as in DEF) and orientation.
 
-The GDS with seal ring and fill is ``build/flow/base/final.gds`` for release
-1.0 and ``build/flow/eco/final.gds`` for release 1.1, and the scan chains in
-order, the same in both, are in ``build/flow/base/reports/scan_chains.txt``.
+The GDS with seal ring and fill is ``build/flow/base/final.gds``, and the
+scan chains in order are in ``build/flow/base/reports/scan_chains.txt``.
 The kit's extraction rules hold one nominal model, so the slow and fast
 SPEF files scale its capacitance by 1.12 and 0.88 (``flow/extract.tcl``),
 the factors that the sign-off command states for those corners; resistance

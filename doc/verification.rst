@@ -206,3 +206,17 @@ layout gave the same results, but for clock insertion (3.479 ns for
 the 124 complete groups that the ECO left unused, 1,046 cells lie beyond
 150 um, the farthest 231.4 um, so ``DECAP AND SPARE`` failed there (decap
 5.45%). The start check and the mask check passed (``runs/release_1_1.rst``).
+
+On run ``r12b`` (release 1.2, ``make signoff`` in a fresh clone of 8e8772f)
+the checks on the final netlist and layout gave: scan shift pass, 1,898
+cycles through four chains of 1,810 flops with every flop on a chain; BIST
+pass with the kit's models and the expected ``BIST_FAIL`` with the faulty
+one; four-state reset pass; floorplan and scan check pass; clock insertion
+pass at the 3.2 ns limit (2.739 ns for ``adc_clk``, 2.728 ns for
+``scan_clk`` and 2.017 ns for ``spi_sck``, slow corner); decap 5.45% and
+every cell within 142.2 um of one of 128 spare groups; TM2.bR pass. The
+sign-off command's mutants caught 28 of 30 over all modules and 17 of 20 in
+control logic, with one survivor in logic new in release 1.2
+(``write_event`` in the register block's read-back copies, explained
+above), and coverage reached 100% of lines and 99.2% of branches
+(``runs/release_1_2.rst``).

@@ -299,6 +299,46 @@ detailed placement, standard cells and macros.
      - 0
      - 0 counted
      - 2,927,187
+   * - t1, t2, t3
+     - working versions of 63bcac5's tree stage on rel11's placed database (1.1 RTL)
+     - tree trials: buffer sizes, mux load, trunk, gate taps (``clock_tree.rst``)
+     - tree stage
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - r12a
+     - 366f6d8 (release 1.2)
+     - ``make finish views`` in a fresh clone of 63bcac5, moved to 204ec9a before the floorplan, then ``make signoff --record``, eight threads
+     - SIGNOFF FAIL: setup goal (+0.0167 ns against +0.10) and one SRAM input's slew (0.612 ns against 0.595 ns); every own check passed
+     - +0.0167 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 counted
+     - 2,892,523
+   * - t4, t6
+     - 366f6d8
+     - a leaf split by span at the tree stage (t4, not kept); the routed ECO's buffering on r12a's routed database (t6)
+     - tree stage; routed ECO
+     - +0.177 (t6, flow extraction)
+     -
+     - +0.050
+     -
+     -
+     -
+   * - r12b
+     - 366f6d8 (release 1.2)
+     - ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8`` in a fresh clone of 8e8772f
+     - SIGNOFF PASS, 30 checks, lock compared; every own check passed
+     - +0.177 (sign-off)
+     - 0
+     - +0.050 (sign-off, every mode)
+     - 0
+     - 0 counted
+     - 2,893,533
 
 Records
 -------
@@ -325,3 +365,7 @@ Records
   and the release run ``rel11``.
 * ``release_1_1.rst``: release 1.1, its verdicts, frozen figures, masks
   changed, spares used and what was not run or not checked.
+* ``power.rst``: power at the workload by group, unit and cell type for
+  releases 1.1 and 1.2, and the own estimate at the tree stage.
+* ``release_1_2.rst``: release 1.2, its verdicts, targets, clock tree, scan
+  chains and what was not run or not checked.

@@ -2,19 +2,19 @@ name,figure,value
 das_demod,bench_latency_cycles,43
 das_demod,bench_latency_spread_cycles,0
 das_demod,bench_position_cycles,8
-das_demod,cell_area_um2,1.27783e+06
+das_demod,cell_area_um2,1.24418e+06
 das_demod,core_area_um2,5.53582e+06
 das_demod,die_area_um2,9.54275e+06
-das_demod,excepted_endpoints,1162
+das_demod,excepted_endpoints,1164
 das_demod,exceptions,25
-das_demod,hold_slack_ns,0.050097
+das_demod,hold_slack_ns,0.049765
 das_demod,max_delays_ns,14
 das_demod,period_ns,10
-das_demod,power_mw,109.959
-das_demod,setup_slack_ns,0.113024
-das_demod,synth_cells,145239
-das_demod,timed_endpoints,74189
-das_demod,wire_length_um,3.26662e+06
+das_demod,power_mw,84.9137
+das_demod,setup_slack_ns,0.177154
+das_demod,synth_cells,141025
+das_demod,timed_endpoints,74338
+das_demod,wire_length_um,3.22435e+06
 das_demod_1_1,bench_latency_cycles,43
 das_demod_1_1,bench_latency_spread_cycles,0
 das_demod_1_1,bench_position_cycles,8

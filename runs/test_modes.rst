@@ -86,3 +86,23 @@ the flop and of the twelve spare gates between it and the scan flops
 tested by scan. The flop is clocked from a core tree leaf, so ``scan_clk``
 clocks it in the test modes like every other flop, and the timing of the
 test modes covers its paths.
+
+Release 1.2
+-----------
+
+Release 1.2 is synthesized and scanned whole, so ``STATUS.faded`` is a scan
+flop like the others. The scan stage of run ``r12a`` (and of the release run,
+which repeats it at the same thread count) cut the 7,240 flops into four
+chains of 1,810, with the 83 flops on the SPI clock at the end of chain 3::
+
+   Scan chain 0: 1810 flops, 0 on the SPI clock, from adc_data0 to u_core.g_scan_out\[0\].u_exit
+   Scan chain 1: 1810 flops, 0 on the SPI clock, from adc_data1 to u_core.g_scan_out\[1\].u_exit
+   Scan chain 2: 1810 flops, 0 on the SPI clock, from adc_data2 to u_core.g_scan_out\[2\].u_exit
+   Scan chain 3: 1810 flops, 83 on the SPI clock, from adc_data3 to u_core.g_scan_out\[3\].u_exit
+
+Of the 7,240 flops, 4,690 sit behind the 93 clock gates, whose test enable
+is ``scan_en``. Shift mode holds ``scan_en`` at 1 by case analysis, so the
+gates pass the clock, and capture mode takes it as a tester input timed
+against ``scan_clk``, so the gates' enable paths are timed as well. The own
+scan shift simulation shifts all four chains through the gates on the final
+netlist (``runs/release_1_2.rst``).
