@@ -110,7 +110,7 @@ release 1.2, in the same way.
      - The gates of the pending gain, the pending threshold and leak, and the read-back copies also open while the core reset is asserted. In the chip the reset is asynchronous, and the open gate changes nothing.
      - bench ``test=spi`` (every reset value read back), ``test=offset`` and ``test=overrun`` (the quality byte)
    * - R19
-     - With 4,690 of 7,240 flops behind gates, and the gates on a tree of their own as deep as the registers' leaf buffers, each gate and its own buffers add about 0.7 ns, so the gated registers become the latest sinks and the insertion delay rises above the 3.2 ns target.
+     - With 4,690 of 7,240 flops behind gates, and the gates on a tree of their own as deep as the registers' leaf buffers, each gate and its own buffers add about 0.7 ns, so the gated registers become the latest sinks and set the insertion delay. On trial t1 (release 1.1's placement, tree stage) gated registers reached 3.056 ns against 2.899 ns for the free ones.
      - medium
      - A gate whose registers would arrive later than 0.1 ns ahead of the latest free register is clocked from higher up the register tree, through a buffer beside the tap.
      - own clock insertion check (limit 3.2 ns) on the final layout
