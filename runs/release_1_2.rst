@@ -173,5 +173,5 @@ Not run or not checked
 * The own power estimate at the tree stage matches registers and clock tree
   by name and propagates the logic's activity, which it overstates; only
   its registers-and-tree subtotal was used.
-* The test command ran in a fresh clone of 2e80689, which holds the design
-  and flow of 8e8772f and earlier documents.
+* The test command passed 6 of 6 steps in fresh clones of 2e80689 and
+  637aa3b, which hold the design and flow of 8e8772f.

@@ -31,8 +31,8 @@ sign-off command ended `SIGNOFF PASS das_demod: 30 passed`, with the locked limi
 every own check passed. `signoff run signoff/das_demod.toml --release` on
 the same build ended `SIGNOFF PASS das_demod: 31 passed`. The release record is
 `runs/release_1_2.rst`, and the power record `runs/power.rst`. The test
-command passed 6 of 6 steps in a fresh clone of 2e80689 with an empty
-HOME.
+command passed 6 of 6 steps in fresh clones of 2e80689 and 637aa3b with an
+empty HOME.
 
 Release 1.1 (`STATUS.faded` by a metal-only ECO, run `rel11`) is the design,
 flow and views of commit bc59c98, and release 1.0 (run `close3`) those of
