@@ -15,6 +15,10 @@ include scripts/checks.mk
 # Own checks on the final layout: clock insertion, decap and spares, TM2.bR
 include scripts/final_checks.mk
 
+# Stuck-at ATPG of the final netlist, and the simulations of its patterns
+include atpg/atpg.mk
+-include scripts/patterns.mk
+
 .PHONY: all cases cases-check model-test bench function early check-placed ci signoff clean
 
 .DEFAULT_GOAL := all
@@ -46,7 +50,7 @@ early: $(FLOW_STAGES)/5_place.odb
 # Continuous integration: model, the bench with coverage and mutants, the
 # flow through global placement, the early sign-off check and the floorplan
 # check
-ci: model-test cases-check function gplace early check-placed
+ci: model-test cases-check atpg-bin function gplace early check-placed
 
 # The floorplan and scan check on the globally placed database
 check-placed: $(FLOW_STAGES)/5_place.odb

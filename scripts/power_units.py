@@ -7,21 +7,17 @@ register or macro that its output reaches.
 """
 
 import csv
+import os
 import re
 import sys
 from collections import defaultdict
 
 import odb
 
-UNITS = [
-    ("u_core.u_channelizer.", "channelizer"),
-    ("u_core.u_conj_product.", "conjugate product"),
-    ("u_core.u_combiner.", "combiner"),
-    ("u_core.u_cordic.", "CORDIC"),
-    ("u_core.u_unwrap.", "unwrap"),
-    ("u_core.u_framer.", "framer"),
-    ("u_core.u_spi_regs.", "SPI and registers"),
-    ("u_core.u_mbist.", "BIST"),
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import units  # noqa: E402
+
+UNITS = units.LOGIC_UNITS + [
     ("u_core.g_iq[", "history SRAMs"),
     ("u_core.g_phase[", "phase SRAMs"),
 ]
@@ -33,7 +29,7 @@ def unit_by_name(name, master):
         return "pads"
     if master.startswith("RM_IHPSG13"):
         return "history SRAMs" if ".g_iq[" in name else "phase SRAMs"
-    if name.startswith(("clkbuf", "clkdly", "clkload", "split_", "clkskew")):
+    if name.startswith(units.CLOCK_TREE):
         return "clock tree"
     if master == "sg13g2_slgcp_1" or "clock_mux" in name:
         return "clock tree"
