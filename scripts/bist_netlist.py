@@ -14,6 +14,8 @@ parser.add_argument("--faulty-model", default=str(sim.PROJECT / "tests" / "cases
                     help="SRAM model with a fault, replacing the kit's model of the same macro")
 parser.add_argument("--faulty-bits", default="300",
                     help="BIST_FAIL expected with the faulty model, in hex (phase macros: bits 8 and 9)")
+parser.add_argument("--busy-cycles", type=int, default=0,
+                    help="expected busy cycles in place of the bench's own figure")
 parser.add_argument("--work", default="build/checks/bist", help="scratch folder")
 args = parser.parse_args()
 start = time.time()
@@ -35,7 +37,8 @@ for name, (srams, expected) in runs.items():
 
 # Run both at once, one thread each
 with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-    futures = {name: pool.submit(sim.run_bench, binaries[name], [f"+expect_fail={runs[name][1]}"],
+    busy = [f"+busy_cycles={args.busy_cycles}"] if args.busy_cycles else []
+    futures = {name: pool.submit(sim.run_bench, binaries[name], [f"+expect_fail={runs[name][1]}"] + busy,
                                  work / f"bist_{name}.log", "BIST RESULT")
                for name in runs}
     results = {name: future.result() for name, future in futures.items()}
@@ -43,7 +46,7 @@ with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
 # Report both runs
 passed = True
 for name, (run_passed, lines, seconds) in results.items():
-    summary = [line for line in lines if line.startswith("STATUS") or line.startswith("BIST done")]
+    summary = [line for line in lines if line.startswith("STATUS") or line.startswith("BIST busy")]
     sim.say(f"{name} run: {'as expected' if run_passed else 'NOT as expected'} in {seconds:.0f} s; "
             + "; ".join(summary))
     passed = passed and run_passed

@@ -35,8 +35,9 @@ bist-sim: $(NETLIST)
 reset-sim: $(NETLIST)
 	$(PYTHON) scripts/reset_xcheck.py $(NETLIST) --work $(CHECKS_BUILD)/reset
 
-# Each check on a bad input: a cut chain, a chain file with two flops swapped
-# and a reset pin tied off. Passes only if each check ends with its FAIL line.
+# Each check on a bad input: a cut chain, a chain file with two flops swapped,
+# a reset pin tied off, and BIST expected one cycle shorter. Passes only if
+# each check ends with its FAIL line.
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 
 define expect_failure
@@ -56,4 +57,6 @@ check-faults: $(NETLIST)
 	$(PYTHON) scripts/netlist_fault.py tie-reset $(NETLIST) $(CHECKS_FAULTS)/reset_tied.v
 	$(call expect_failure,scripts/reset_xcheck.py $(CHECKS_FAULTS)/reset_tied.v \
 	  --work $(CHECKS_FAULTS)/reset,$(CHECKS_FAULTS)/reset.out,RESET XCHECK)
+	$(call expect_failure,scripts/bist_netlist.py $(NETLIST) --busy-cycles 10243 \
+	  --work $(CHECKS_FAULTS)/bist_busy,$(CHECKS_FAULTS)/bist_busy.out,BIST NETLIST)
 	@echo "check-faults PASS: every check failed on its bad input"

@@ -6,7 +6,10 @@ module bist_tb;
     localparam real ADC_PERIOD = 10.0;
     localparam real SPI_PERIOD = 40.013;
     localparam real CS_GAP = 60.0;
-    localparam BIST_CYCLE_LIMIT = 12000;
+    localparam BIST_WAIT_CYCLES = 10300;
+    localparam BIST_BUSY_CYCLES = 10244;
+    localparam [31:0] STATUS_DONE = 32'h4;
+    localparam [31:0] STATUS_FAILED = 32'hC;
     localparam [6:0] REG_ID = 7'h00;
     localparam [6:0] REG_CONTROL = 7'h01;
     localparam [6:0] REG_STATUS = 7'h02;
@@ -51,12 +54,20 @@ module bist_tb;
     integer    errors = 0;
     integer    cycles = 0;
     integer    start_cycle;
-    integer    polls;
+    integer    busy_cycles = 0;
+    integer    expected_busy;
     reg [31:0] expected_fail;
     reg [31:0] value;
     reg [7:0]  frame_status;
     reg [31:0] status;
     reg [31:0] fail_bits;
+
+    // Count the cycles with the controller's busy flop set
+    always @(posedge adc_clk) begin
+        if (dut.\u_core.u_mbist.busy$_DFFE_PN0P_ .Q === 1'b1) begin
+            busy_cycles = busy_cycles + 1;
+        end
+    end
 
     // Run the ADC clock and count its cycles
     always #(ADC_PERIOD / 2.0) adc_clk = ~adc_clk;
@@ -109,7 +120,10 @@ module bist_tb;
         if (!$value$plusargs("expect_fail=%h", expected_fail)) begin
             expected_fail = 32'd0;
         end
-        $display("Expecting BIST_FAIL %08h", expected_fail);
+        if (!$value$plusargs("busy_cycles=%d", expected_busy)) begin
+            expected_busy = BIST_BUSY_CYCLES;
+        end
+        $display("Expecting BIST_FAIL %08h, busy for %0d cycles", expected_fail, expected_busy);
 
         // Pulse rst_n and let the core leave reset
         #(2.0);
@@ -132,39 +146,25 @@ module bist_tb;
             errors = errors + 1;
         end
 
-        // Start BIST and poll STATUS until done
+        // Start BIST, wait the tester procedure's fixed time, then read the result
         register_write(REG_CONTROL, 32'h8);
         start_cycle = cycles;
-        $display("BIST started at adc_clk cycle %0d", start_cycle);
-        polls = 0;
-        status = 32'd0;
-        while (status[2] !== 1'b1 && cycles - start_cycle < 2 * BIST_CYCLE_LIMIT && errors < 8) begin
-            register_read(REG_STATUS, status);
-            polls = polls + 1;
-            if (polls % 10 == 0) begin
-                $display("  STATUS %08h after %0d cycles", status, cycles - start_cycle);
-            end
-        end
-        if (status[2] !== 1'b1) begin
-            $display("  BIST not done after %0d cycles", cycles - start_cycle);
-            errors = errors + 1;
-        end
-        $display("BIST done within %0d cycles, STATUS %08h", cycles - start_cycle, status);
-        if (cycles - start_cycle > BIST_CYCLE_LIMIT) begin
-            $display("  BIST took longer than %0d cycles", BIST_CYCLE_LIMIT);
-            errors = errors + 1;
-        end
-
-        // Read the result
+        $display("BIST started at adc_clk cycle %0d, waiting %0d cycles", start_cycle, BIST_WAIT_CYCLES);
+        repeat (BIST_WAIT_CYCLES) @(posedge adc_clk);
         register_read(REG_STATUS, status);
         register_read(REG_BIST_FAIL, fail_bits);
         $display("STATUS %08h, BIST_FAIL %08h", status, fail_bits);
-        if (status[2:1] !== 2'b10 || status[3] !== (expected_fail != 32'd0)) begin
-            $display("  STATUS %08h, expected done with failed = %0d", status, expected_fail != 32'd0);
+        $display("BIST busy for %0d cycles", busy_cycles);
+        if (status !== (expected_fail != 32'd0 ? STATUS_FAILED : STATUS_DONE)) begin
+            $display("  STATUS %08h, expected %08h", status, expected_fail != 32'd0 ? STATUS_FAILED : STATUS_DONE);
             errors = errors + 1;
         end
         if (fail_bits !== expected_fail) begin
             $display("  BIST_FAIL %08h, expected %08h", fail_bits, expected_fail);
+            errors = errors + 1;
+        end
+        if (busy_cycles != expected_busy) begin
+            $display("  BIST busy for %0d cycles, expected %0d", busy_cycles, expected_busy);
             errors = errors + 1;
         end
 
