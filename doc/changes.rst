@@ -76,3 +76,25 @@ Power at the workload is 84.9 mW against 109.9 mW for release 1.1
 (``runs/power.rst``). Latency (43 cycles, spread 0) and the position rate
 (one every 8 cycles) are those of release 1.1, and the bench checks every
 output byte as before.
+
+Production test of release 1.2
+------------------------------
+
+Release 1.2 gains a production test without any change to its design,
+layout or views: the stuck-at scan patterns, their chain test and their
+coverage report are test views of release 1.2, made on its final netlist
+(test specification). The generator is the project's own (``atpg/``, run
+by ``make atpg``), and ``make signoff`` grades and simulates the committed
+patterns after the sign-off command (``make patterns-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure (run ``a3``, ``runs/atpg.rst``)
+   * - stuck-at test coverage, uncollapsed list of 540,706 faults
+     - 98.02% (target 95%); fault coverage 96.81%
+   * - patterns
+     - chain test of 1,835 cycles, then 1,368 patterns (two of them reset patterns)
+   * - scan time per die at 25 MHz
+     - 99.2 ms

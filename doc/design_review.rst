@@ -7,8 +7,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The bench runs are those of the
 verification plan. Rows R14 to R17 review the change of release 1.1,
-``STATUS.faded``, and rows R18 to R21 the clock gates and clock tree of
-release 1.2, in the same way.
+``STATUS.faded``, rows R18 to R21 the clock gates and clock tree of
+release 1.2, and rows T1 to T6 the production test of release 1.2, in the
+same way.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +125,33 @@ release 1.2, in the same way.
      - medium
      - None in the tree. The tree stage estimates clock wires at 2.49 ohm/um, about three times the 0.85 ohm/um of release 1.1's extracted trunk, and routed and extracted the same registers' slew is 107 ps (run ``r12a``). A split of such leaves by span (134 ps at the tree stage) was tried and not kept.
      - sign-off ``clocks`` (clock-pin slew at the typical corner)
+   * - T1
+     - With the pads as black boxes, every input pad's core output (``test_mode``, ``scan_en``, ``scan_clk``, ``rst_n``, ``adc_data[3:0]``) is unknown and nothing is observed through the ``out_data`` pads, so no chain traces from pin to pin, or patterns are made at the core's ports and match neither the chip's pins nor a pad-level testbench.
+     - high
+     - The 35 signal pads are modelled by their function (``sg13g2_IOPadIn`` and ``sg13g2_IOPadOut16mA`` have no enables). Only the ten SRAM macros are black boxes. Supply pads, corners and fillers are counted apart.
+     - chain trace of the ATPG run from each ``adc_data[k]`` pin to ``out_data[k]`` (four chains of 1,810, equal to the flow's stitch report); serial pattern simulation through the pads
+   * - T2
+     - The scan data, scan enable, clock and reset pins of 7,240 scan flops, the hold buffers in front of the scan data pins, the ``scan_en`` and ``scan_clk`` trees and the clock gates' test enables carry about a tenth of the faults and are detected only by shifting. Left ATPG untestable they cap the coverage, and in a netlist cut at the flops they drop out as unused.
+     - high
+     - A class DT-chain, credited only by fault simulation of the chain test on the final netlist. A fault whose only path ends at an SRAM input is ATPG untestable, never unused.
+     - ATPG run (``runs/atpg.rst``): 73,307 uncollapsed faults DT-chain, 6,410 AU that reach only SRAM inputs, UU only for the spare cells and one buffer without a load
+   * - T3
+     - A full ATPG run on about 83,000 cells inside ``make signoff`` can push a clean-checkout sign-off past a working day. A purely combinational cut lets the gated flops load in every capture and makes SRAM outputs free inputs, so expected responses are wrong wherever a gate is closed or a wrapper reads.
+     - high
+     - The engine was timed on the CORDIC first, and ``make atpg`` has a time limit from that. Patterns are committed with the generator, the command line and the netlist checksum. ``make signoff`` grades them again and regenerates them only for another netlist. The model holds the scan mux, each clock gate's latch in a second clock frame, so that a gated flop holds under a closed gate, and an unknown on every SRAM output.
+     - ATPG record (run times of the unit and of the chip); parallel-load simulation of every pattern on the final netlist
+   * - T4
+     - Crediting the 786,432 stuck-at faults of the SRAM arrays to the March BIST in the same figure would hide a shortfall of the logic.
+     - medium
+     - The 95% is judged on the cell-pin list alone. The arrays' March C- coverage is given apart, by its own fault model. No cell fault is credited to the BIST.
+     - test specification (March C- coverage of the arrays); coverage report
+   * - T5
+     - Icarus applies SDF only to the specify paths it matches, and the kit's scan flop gives its clock-to-Q arcs under conditions on SCE, so a serial run can show races that the chip does not have, or pass while a hold window is missed.
+     - medium
+     - Each SDF run counts matched and unmatched entries and fails on an unmatched cell entry, the SRAM models excepted with the reason. The fast-corner run is seen failing once on a planted shift hold fault. The sign-off command's shift-mode hold at the fast corner (+0.050 ns, run ``r12b``) stands as the hold proof.
+     - serial pattern simulations with SDF at the slow and fast corners; the planted hold fault
+   * - T6
+     - A repair buffer of the final netlist (``fanout19488``) drives a net with no load. Its four faults can never be detected.
+     - low
+     - None. It is one ``sg13g2_buf_1`` and changes no function. Its faults are UU and listed.
+     - ATPG fault list (unit "no load")

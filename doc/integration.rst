@@ -677,6 +677,25 @@ lower-left corner, as in DEF) and orientation.
 
 The GDS with seal ring and fill is ``build/flow/base/final.gds``, and the
 scan chains in order are in ``build/flow/base/reports/scan_chains.txt``.
+
+The pattern file is committed, since it is made once for a netlist. The
+fault list and the coverage report are written again by ``make atpg`` and by
+the grading in ``make patterns-check`` (``build/atpg/grade/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``atpg/das_demod.patterns.gz``
+     - the chain test and 1,368 stuck-at patterns with their expected responses, and the netlist checksum they were made on (test specification, Pattern file)
+   * - ``build/atpg/run/faults.txt``
+     - every fault with its class, unit, detecting pattern and cause, written by ``make atpg``
+   * - ``build/atpg/run/coverage.txt``
+     - the coverage by class and unit, uncollapsed and collapsed
+
+The test specification gives the tester procedure for the scan patterns and
+the memory BIST.
 The kit's extraction rules hold one nominal model, so the slow and fast
 SPEF files scale its capacitance by 1.12 and 0.88 (``flow/extract.tcl``),
 the factors that the sign-off command states for those corners; resistance

@@ -369,3 +369,5 @@ Records
   releases 1.1 and 1.2, and the own estimate at the tree stage.
 * ``release_1_2.rst``: release 1.2, its verdicts, targets, clock tree, scan
   chains and what was not run or not checked.
+* ``atpg.rst``: the stuck-at ATPG of release 1.2's final netlist, its runs
+  ``a1`` to ``a3``, the coverage and the largest undetected groups.
