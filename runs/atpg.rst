@@ -36,6 +36,12 @@ Runs
 ----
 
 Every run used eight threads, seed 1 and the model of the netlist above.
+The settings are those of ``atpg/atpg.mk``: a conflict limit of 20,000 a
+SAT search and a SAT budget of 900 s. The engine prints no version of its
+own, so a commit is its version. Run ``a3`` ran the source as it stood just
+before commit ac6d831, which then added a faster node evaluation and
+cleanups. Run ``a4``, ``make atpg`` with the engine of ac6d831, wrote the
+same pattern file line for line, all but the command comment.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +53,7 @@ Every run used eight threads, seed 1 and the model of the netlist above.
    * - ``a1``
      - chain test and 40 blocks of random patterns, no SAT
      - 1,075 patterns, test coverage 96.34%, 12,115 faults not detected
-     - 15 min (chain test 15 min before its scan-enable faults got a cone of their own), then 3.6 min
+     - 15.5 min; 3.6 min, with the same result, once the chain test's scan-enable faults were simulated on their own cone
    * - ``cordic``
      - the CORDIC's faults alone, all steps
      - CORDIC test coverage 99.39% at 2,000 conflicts a fault (831 SAT searches aborted)
@@ -60,15 +66,16 @@ Every run used eight threads, seed 1 and the model of the netlist above.
      - ``make atpg`` on the netlist above: ``a2`` with compaction
      - 1,368 patterns, test coverage 98.02%, committed as ``atpg/das_demod.patterns.gz``
      - 6.5 min (324 s in the engine)
+   * - ``a4``
+     - ``make atpg`` again, engine of commit ac6d831
+     - the same file as ``a3``
+     - 279 s in the engine
    * - ``g3``
      - ``make atpg-grade``: the committed file graded again
      - no expected value differs from the engine's; test coverage 98.02%
      - 6 min
 
 ``make atpg`` has a time limit of 30 minutes, about five times run ``a3``.
-Two direct runs of the engine, one of them built from the final source with
-a faster node evaluation, wrote files equal to ``a3``'s line for line, all
-but the command comment.
 
 Run ``a3``: the engine's lines
 ------------------------------
