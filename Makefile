@@ -17,7 +17,7 @@ include scripts/final_checks.mk
 
 # Stuck-at ATPG of the final netlist, and the simulations of its patterns
 include atpg/atpg.mk
--include scripts/patterns.mk
+include scripts/patterns.mk
 
 .PHONY: all cases cases-check model-test bench function early check-placed ci signoff clean
 
@@ -58,14 +58,16 @@ check-placed: $(FLOW_STAGES)/5_place.odb
 
 
 # Full sign-off: the chip from a clean checkout to GDS and views, the
-# sign-off command at every mode and corner, then the project's own checks,
-# each run whatever the others give
+# sign-off command at every mode and corner, then the project's own checks
+# and the grading and simulation of the scan patterns, each run whatever the
+# others give
 signoff: finish views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -D variant=$(FLOW_VARIANT) --out build/signoff/das_demod || status=1; \
 	$(MAKE) netlist-sims FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	CHECK_DB=$(FLOW_STAGES)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) final-checks FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_SPEF_DIR=build/signoff/das_demod/parasitics || status=1; \
+	$(MAKE) patterns-check FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	exit $$status
 
 clean:

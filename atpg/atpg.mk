@@ -16,7 +16,7 @@ ATPG_TIME_LIMIT ?= 1800
 ATPG_COMMITTED := atpg/das_demod.patterns.gz
 ATPG_NEW := $(ATPG_BUILD)/run/das_demod.patterns.gz
 
-.PHONY: atpg atpg-bin atpg-model atpg-update atpg-grade atpg-grade-fault atpg-patterns
+.PHONY: atpg atpg-bin atpg-model atpg-update atpg-grade atpg-grade-fault atpg-patterns patterns-check
 
 atpg-bin: $(ATPG_BIN)
 
@@ -79,3 +79,12 @@ atpg-grade-fault: atpg-patterns
 	@tail -1 $(ATPG_BUILD)/grade_fault/flipped.log
 	@grep -q 'expected values differ' $(ATPG_BUILD)/grade_fault/flipped.log
 	@echo "atpg-grade-fault PASS: the coverage check failed on 40 patterns and the grade on a flipped bit"
+
+# Grade the patterns of this netlist, then simulate them on it
+patterns-check:
+	status=0; \
+	rm -f $(ATPG_BUILD)/patterns.txt; \
+	$(MAKE) atpg-grade || status=1; \
+	test -f $(ATPG_BUILD)/patterns.txt && $(MAKE) patterns-sims PATTERNS_FILE=$(ATPG_BUILD)/patterns.txt \
+	  PATTERNS_NETLIST=$(ATPG_NETLIST) || status=1; \
+	exit $$status
