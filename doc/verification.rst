@@ -170,6 +170,45 @@ pinout and DEF checksum, and a flat XOR of every GDS layer against release
 1.0's, in which only Metal1 to Metal5 and Via1 to Via4 may differ. Each was
 shown failing on a bad input there.
 
+Production test checks
+----------------------
+
+``make patterns-check`` runs after the sign-off command in ``make signoff``.
+It takes the committed patterns when their netlist checksum is the final
+netlist's, and makes new ones with ``make atpg`` otherwise (test
+specification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check (last line)
+     - what it does
+     - bad input it was shown failing on
+   * - ``atpg-grade`` (``COVERAGE CHECK``)
+     - fault-simulates the chain test and every pattern on the final netlist's fault list again, compares every expected value with the engine's good machine, classifies what is left by SAT, and fails below 95% test coverage
+     - the first 40 patterns alone (89.69%), and a file with one expected unload bit inverted (the grade stops on the differing value)
+   * - parallel pattern simulation (``PATTERNS PARALLEL``)
+     - Icarus on the final netlist with the kit's cell, pad and SRAM models: every pattern's load forced into the 7,240 flops' scan mux outputs with one clock edge, the capture cycle applied through the pads, outputs strobed, every flop compared with the unload
+     - the netlist with ``u_core.u_channelizer.freq[2].u_cic_q.comb_delay1[10]`` D stuck at 0, a fault that the patterns detect (162 mismatches); the pattern file with one unload bit inverted (1 mismatch)
+   * - serial pattern simulation, slow and fast corner (``PATTERNS SERIAL SLOW``, ``PATTERNS SERIAL FAST``)
+     - the chain test and the first 16 patterns shifted through the pads at 25 MHz with the SDF of the final database at the corner, written in an OpenROAD session with that corner alone; counts matched and unmatched SDF entries and fails on an unmatched cell entry but the SRAM macros'
+     - the fast SDF with one flop's clock delayed past the hold of its scan data path (12 mismatches in the chain test)
+   * - BIST on the final netlist (``BIST NETLIST``)
+     - the tester procedure of the test specification, with the kit's SRAM models and with a stuck cell in both phase macros; counts the cycles that the controller is busy
+     - busy cycles expected one fewer (10,243)
+
+``make patterns-faults`` runs the three bad inputs of the pattern
+simulations and ``make atpg-grade-fault`` the two of the grade. On release
+1.2's final netlist view of run ``r12b``, the parallel run of all 1,368
+patterns compared 9,641,856 flop values and 16,392 output strobes with no
+mismatch in 5 minutes, and the serial runs of 32,621 cycles compared 120,880
+output strobes each with no mismatch, at the slow corner in 2.6 hours and at
+the fast corner in 2.6 hours, side by side. These runs were made with
+``scripts/patterns_check.py`` on that view, one thread each, not by a
+``make signoff`` from a clean checkout. The BIST run showed ``STATUS`` 0x4, ``BIST_FAIL`` 0 and 10,244 busy
+cycles with the kit's models, and ``STATUS`` 0xC and ``BIST_FAIL`` 0x300 with
+the faulty one.
+
 Results of the closure run
 --------------------------
 

@@ -44,11 +44,31 @@ did not have, and at bc59c98 on `tb/das_demod_tb.sv` alone, since that
 commit's `tb/` holds release 1.0's bench and `eco/tb.patch` makes release
 1.1's from it.
 
+The production test of release 1.2 is in `doc/test.rst`: a chain test, 1,368
+stuck-at scan patterns with a test coverage of 98.02% of the 540,706
+stuck-at faults of the final netlist's cell pins (target 95%), and the memory
+BIST procedure. The patterns were made on release 1.2's final netlist (run
+`a3`, `runs/atpg.rst`) and are committed as `atpg/das_demod.patterns.gz`.
+They are test views of release 1.2: its design, layout and other views did
+not change. On release 1.2's final netlist every pattern passed the
+parallel simulation (1,368 patterns, no mismatch), and the chain test and the
+first 16 patterns passed serially through the pads with the SDF of the slow
+and the fast corner (32,621 cycles each, no mismatch); the grade and these simulations were run
+with the project's scripts on run `r12b`'s netlist view, not by a
+clean-checkout `make signoff` (`doc/verification.rst`, Production test
+checks). The BIST netlist check now runs the tester procedure exactly.
+
 Open:
 
 * Size: 71,898 logic cells in release 1.2's sign-off against the plan's
   31,000 (`runs/synthesis.rst`); the sign-off size check passes.
 * The Pad.fR markers inside the I/O cells stand (below).
+* Production test: 148 faults not detected (SAT aborted at 20,000
+  conflicts, 126 of them in the CORDIC) and 28 possibly detected; the SRAM
+  wrappers' logic reaches 46.71%, since nothing observes the macros' inputs
+  or controls their outputs in test mode; no delay-fault patterns. A
+  clean-checkout `make signoff` with `make patterns-check` in it has not
+  been run; its parts ran on run `r12b`'s netlist and database (above).
 
 ## Targets
 
@@ -78,6 +98,7 @@ figures are release 1.1's but for the spare cells (every cell within
 | TopMetal2 wide-line spacing (TM2.bR) | 5 um | no pair closer | no pair closer | met |
 | signal routing | Metal1 to Metal5 (own floorplan check) | no wire above Metal5 | no wire above Metal5 | met (own check) |
 | GDS | DRC and LVS clean, no antenna violations, density | DRC 0 counted (726 Pad.fR in I/O cells), LVS 25 of 25, antennas pass | DRC 0 counted (the same 726 Pad.fR), LVS 25 of 25, antennas pass | met |
+| stuck-at test coverage of the cell pins (own check) | at least 95%, uncollapsed | not measured | 98.02% (run `a3`, graded again by `make patterns-check`) | met (own check) |
 | size | about 31,000 cells | 74,265 logic cells | 71,898 logic cells | not met (`runs/synthesis.rst`); the sign-off size check passes |
 
 ## Pad exit markers
@@ -115,16 +136,19 @@ at its new 3.2 ns limit also fails on release 1.1's final database.
 * OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang,
   Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit (`$PDK_ROOT`).
 * Python 3 with numpy for the reference model.
+* g++ and CaDiCaL (Debian package `libcadical-dev`) for the ATPG engine.
 
 ## Test command
 
     bash .ci/run
 
-It installs what it uses (make, git, python3, numpy), runs the model's
-self-checks, checks the committed test cases against their generator, runs
-lock, design, bench, coverage and mutants under `signoff`, builds the chip
-through global placement, and runs `signoff run --early` and the floorplan
-and scan check on the placed database.
+It installs what it uses (make, git, python3, g++, libcadical-dev, numpy),
+runs the model's self-checks, checks the committed test cases against their
+generator, compiles the ATPG engine, runs lock, design, bench, coverage and
+mutants under `signoff`, builds the chip through global placement, and runs
+`signoff run --early` and the floorplan and scan check on the placed
+database. It leaves out `make atpg` and `make patterns-check`, which need
+the final netlist of the full flow and take longer than CI's time.
 
 ## Building
 
@@ -136,11 +160,17 @@ and scan check on the placed database.
     make finish        # clock tree, routing, routed ECO, GDS
     make views         # hand-off views
     make signoff       # all of the above, the sign-off command and the own checks
+    make atpg          # fault list, patterns and coverage of the final netlist
+    make patterns-check  # grade and simulate the committed patterns (run by make signoff)
 
 `make signoff` of run `r12b` took 2 hours 24 minutes on eight threads, beside other
 runs: 61 minutes to the final database and views, 79 for
 the sign-off command (most of it DRC), and 4 for the netlist
-simulations and the own layout checks.
+simulations and the own layout checks. `make patterns-check`, which
+`make signoff` now runs last, adds about 2 hours 40 minutes: 6 minutes for the
+grade, 5 for the parallel simulation and 2.6 hours for the two serial runs
+with SDF, which run side by side on one thread each (Icarus, about three
+cycles a second on this netlist).
 
 ## Hand-off views
 
@@ -159,6 +189,8 @@ Only the pinout and the spare list are committed, and the sign-off run's
 | SDC of each mode | `views/das_demod_{func,shift,capture}.sdc` | `make views` |
 | pinout, 55 pads in ring order (unchanged since release 1.0) | `views/pinout.csv`, committed as `doc/pinout.csv` | `make views` |
 | spare cells with their nets and places | `views/spares.csv`, committed as `doc/spares.csv` | `make views` |
+| chain test and stuck-at patterns with expected responses | committed as `atpg/das_demod.patterns.gz`; new ones in `build/atpg/run/` | `make atpg` |
+| fault list and coverage report | `build/atpg/run/faults.txt`, `build/atpg/run/coverage.txt` | `make atpg` |
 
 `doc/integration.rst` describes each view, the power for the board and the
 metal-only ECO procedure as release 1.1 carried it out.
@@ -173,5 +205,7 @@ metal-only ECO procedure as release 1.1 carried it out.
 * `doc/design_review.rst`: the review of the plan.
 * `doc/integration.rst`: notes for the board and the host, and the hand-off
   views.
+* `doc/test.rst`: the test specification, with the scan and BIST procedures,
+  the pattern file and the fault coverage.
 * `doc/changes.rst`: the changes of each release.
 * `runs/`: the run table and the records of the runs that decided something.
