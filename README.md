@@ -32,7 +32,8 @@ every own check passed. `signoff run signoff/das_demod.toml --release` on
 the same build ended `SIGNOFF PASS das_demod: 31 passed`. The release record is
 `runs/release_1_2.rst`, and the power record `runs/power.rst`. The test
 command passed 6 of 6 steps in fresh clones of 2e80689 and 637aa3b with an
-empty HOME.
+empty HOME, and 7 of 7 (with the ATPG engine's build) in fresh clones of
+ecc3968 and 1c4b52c.
 
 Release 1.1 (`STATUS.faded` by a metal-only ECO, run `rel11`) is the design,
 flow and views of commit bc59c98, and release 1.0 (run `close3`) those of
