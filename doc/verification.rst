@@ -205,7 +205,32 @@ mismatch in 5 minutes, and the serial runs of 32,621 cycles compared 120,880
 output strobes each with no mismatch, at the slow corner in 2.6 hours and at
 the fast corner in 2.6 hours, side by side. These runs were made with
 ``scripts/patterns_check.py`` on that view, one thread each, not by a
-``make signoff`` from a clean checkout. The BIST run showed ``STATUS`` 0x4, ``BIST_FAIL`` 0 and 10,244 busy
+``make signoff`` from a clean checkout. The parallel run and the three bad
+inputs were run again with the committed script. The serial runs started
+before its last edits, which changed messages and turned a missing netlist
+and a crash into FAIL lines.
+
+Icarus needs a rewritten copy of the netlist for the serial runs, with the
+same cells and connections. It splits SDF paths at every dot, escaped or
+not, so the 9,819 escaped instance names are made plain in the copy and in
+the SDF. Its annotation searches the whole scope for every entry, so the
+copy is cut into 567 modules of up to 512 instances, and the interconnect
+delays are put into the copy as delayed assignments on each load pin, each
+one checked to join one net of the netlist (138,023 at the slow corner and
+141,866 at the fast one; those under 1 ps and the 35 bond-pad stubs are left
+out). Its SDF reader gives up on the whole file at a COND with a single
+``&`` and at the SRAM bus pins, so those lines are blanked in its copy.
+Icarus also compiles the kit's scan flop's SCE-conditioned clock-to-Q paths
+as plain ones, so the plain arc sets all of them; the conditioned values
+differ from it by at most 0.5 ps. Without timing checks a flop samples its
+data exactly at the clock edge, which makes the runs pessimistic for hold by
+up to about 0.46 ns against the kit's hold windows and optimistic for setup.
+OpenROAD wrote 1,059 drivers without parasitics into the SDF, the 1,024
+spare tie outputs and 35 port and pad nets, whose delays are its estimates.
+Each serial run takes about 2.6 hours, about 280 ms a cycle after 250 s of
+annotation.
+
+The BIST run showed ``STATUS`` 0x4, ``BIST_FAIL`` 0 and 10,244 busy
 cycles with the kit's models, and ``STATUS`` 0xC and ``BIST_FAIL`` 0x300 with
 the faulty one.
 
