@@ -4,7 +4,17 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 # Extra arguments of the full sign-off run, such as --record
 SIGNOFF_ARGS ?=
-CONFIG := signoff/das_demod.toml
+
+# Level: das_demod (four frequencies) or das_demod_f3 (three). Each level
+# builds in its own folder, so the two can run side by side.
+LEVEL ?= das_demod
+export LEVEL
+CONFIG := signoff/$(LEVEL).toml
+ifeq ($(LEVEL),das_demod)
+  LEVEL_BUILD := build
+else
+  LEVEL_BUILD := build/$(LEVEL)
+endif
 
 # Flow stages from synthesis through global route
 include flow/flow.mk

@@ -1,12 +1,21 @@
-# das_demod synthesis in OpenROAD-flow-scripts
+# Chip synthesis in OpenROAD-flow-scripts, for das_demod or das_demod_f3
 
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-export DESIGN_NAME = das_demod
-export DESIGN_NICKNAME = das_demod
+export LEVEL ?= das_demod
+export DESIGN_NAME = $(LEVEL)
+export DESIGN_NICKNAME = $(LEVEL)
 export PLATFORM = ihp-sg13g2
 
-export WORK_HOME = $(PROJECT_DIR)/build/flow
+# The three-frequency level is the same RTL with its own top and build folder
+ifeq ($(LEVEL),das_demod)
+  export WORK_HOME = $(PROJECT_DIR)/build/flow
+else ifeq ($(LEVEL),das_demod_f3)
+  export WORK_HOME = $(PROJECT_DIR)/build/das_demod_f3/flow
+  export VERILOG_DEFINES += -DDAS_DEMOD_F3
+else
+  $(error LEVEL must be das_demod or das_demod_f3, not $(LEVEL))
+endif
 export FLOW_VARIANT ?= base
 export NUM_CORES ?= 8
 

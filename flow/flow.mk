@@ -2,11 +2,11 @@
 
 FLOW_VARIANT ?= base
 export FLOW_VARIANT
-FLOW_BUILD := build/flow
+FLOW_BUILD := $(LEVEL_BUILD)/flow
 FLOW_STAGES := $(FLOW_BUILD)/$(FLOW_VARIANT)
 FLOW_LOGS := $(FLOW_BUILD)/logs
-FLOW_SYNTH := $(FLOW_BUILD)/results/ihp-sg13g2/das_demod/$(FLOW_VARIANT)/1_synth.odb
-FLOW_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_VARIANT=$(FLOW_VARIANT)
+FLOW_SYNTH := $(FLOW_BUILD)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)/1_synth.odb
+FLOW_ORFS := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_VARIANT=$(FLOW_VARIANT) LEVEL=$(LEVEL)
 FLOW_OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
@@ -25,13 +25,13 @@ synth:
 
 # Per-unit cell counts from a synthesis that keeps every module
 units:
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_VARIANT=units do-yosys-canonicalize do-yosys
-	python3 flow/unit_cells.py $(FLOW_BUILD)/reports/ihp-sg13g2/das_demod/units/synth_stat.txt
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk FLOW_VARIANT=units LEVEL=$(LEVEL) do-yosys-canonicalize do-yosys
+	python3 flow/unit_cells.py $(FLOW_BUILD)/reports/ihp-sg13g2/$(LEVEL)/units/synth_stat.txt $(LEVEL)
 
 $(FLOW_SYNTH): $(wildcard rtl/*.v) flow/config.mk
 	$(FLOW_ORFS) synth
 
-$(FLOW_STAGES)/2_floorplan.odb: $(FLOW_SYNTH) flow/2_floorplan.tcl flow/pad_ring.tcl flow/macros.tcl $(FLOW_COMMON)
+$(FLOW_STAGES)/2_floorplan.odb: $(FLOW_SYNTH) flow/2_floorplan.tcl flow/pad_ring.tcl flow/macros.tcl $(FLOW_COMMON) $(wildcard flow/$(LEVEL).tcl)
 	$(call flow_stage,2_floorplan)
 
 $(FLOW_STAGES)/3_scan.odb: $(FLOW_STAGES)/2_floorplan.odb flow/3_scan.tcl
@@ -165,6 +165,6 @@ clock-reports:
 # The kit's density rules on the final GDS, without checking the stages before it
 check-density:
 	klayout -b -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc \
-	  -rd input=$(abspath $(FLOW_STAGES))/final.gds -rd topcell=das_demod -rd threads=2 \
+	  -rd input=$(abspath $(FLOW_STAGES))/final.gds -rd topcell=$(LEVEL) -rd threads=2 \
 	  -rd report=$(abspath $(FLOW_STAGES))/reports/density.lyrdb -rd log=$(abspath $(FLOW_STAGES))/reports/density.log
 	@grep 'Density %' $(FLOW_STAGES)/reports/density.log

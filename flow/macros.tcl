@@ -36,16 +36,18 @@ proc place_macro_at {inst x y orient} {
 
 set iq_macros [find_macros $iq_master $iq_pattern]
 set phase_macros [find_macros $phase_master $phase_pattern]
-if {[dict size $iq_macros] != 8 || [dict size $phase_macros] != 2} {
-  error "expected 8 history and 2 phase macros, found [dict size $iq_macros] and [dict size $phase_macros]"
+if {[dict size $iq_macros] != 2 * $frequencies || [dict size $phase_macros] != 2} {
+  error "expected [expr {2 * $frequencies}] history and 2 phase macros, found [dict size $iq_macros] and [dict size $phase_macros]"
 }
 
-# History rows: memories 0 to 3 (f0, f1) north in R0, 4 to 7 (f2, f3) south in MX, both from the west edge
+# History rows: the first half of the memories (frequency f, bank b at index
+# 2f + b) north in R0, the second half south in MX, both from the west edge
+set row_macros $frequencies
 set iq_width [[[dict get $iq_macros 0] getMaster] getWidth]
 set iq_height [[[dict get $iq_macros 0] getMaster] getHeight]
 dict for {index inst} $iq_macros {
-  set x [expr {$core_left + ($index % 4) * ($iq_width + round($macro_gap * $dbu))}]
-  if {$index < 4} {
+  set x [expr {$core_left + ($index % $row_macros) * ($iq_width + round($macro_gap * $dbu))}]
+  if {$index < $row_macros} {
     place_macro_at $inst $x [expr {$core_top - $iq_height}] R0
   } else {
     place_macro_at $inst $x $core_bottom MX

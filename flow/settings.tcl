@@ -1,13 +1,21 @@
-# das_demod physical settings
+# Chip physical settings
 
 set project_dir [file normalize [file join [file dirname [info script]] ..]]
-set build_dir $project_dir/build/flow
+set level das_demod
+if {[info exists ::env(LEVEL)]} {
+  set level $::env(LEVEL)
+}
+if {$level eq "das_demod"} {
+  set build_dir $project_dir/build/flow
+} else {
+  set build_dir $project_dir/build/$level/flow
+}
 if {[info exists ::env(FLOW_VARIANT)]} {
   set flow_variant $::env(FLOW_VARIANT)
 } else {
   set flow_variant base
 }
-set synth_odb $build_dir/results/ihp-sg13g2/das_demod/$flow_variant/1_synth.odb
+set synth_odb $build_dir/results/ihp-sg13g2/$level/$flow_variant/1_synth.odb
 set stage_dir $build_dir/$flow_variant
 set report_dir $stage_dir/reports
 file mkdir $report_dir
@@ -68,7 +76,8 @@ set pad_order(south) {
   vdd_south0 vss_south0 iovdd_south0 iovss_south0 vdd_south1 vss_south1
 }
 
-# Macros
+# Macros: two history memories per frequency and two phase memories
+set frequencies 4
 set iq_master RM_IHPSG13_1P_1024x32_c2_bm_bist
 set phase_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set iq_pattern {g_iq\\?\[([0-9]+)\\?\]}
@@ -92,3 +101,12 @@ set spare_pitch 200.0
 
 # Scan
 set scan_chains 4
+
+# Settings of another level replace those above
+set level_settings [file join [file dirname [info script]] $level.tcl]
+if {$level ne "das_demod"} {
+  if {![file exists $level_settings]} {
+    error "no settings file $level_settings for level $level"
+  }
+  source $level_settings
+}

@@ -59,6 +59,7 @@ def totals(modules, name, memo):
 
 def main():
     modules = parse(sys.argv[1])
+    level = sys.argv[2] if len(sys.argv) > 2 else "das_demod"
     memo = {}
     core = modules["das_core"]
     rows = []
@@ -68,11 +69,11 @@ def main():
             cells, buffers, flops, area = totals(modules, module, memo)
             count = core["subs"][module]
             rows.append((unit, count, count * cells, count * (cells - buffers), count * flops, count * area))
-    top = totals(modules, "das_demod", memo)
+    top = totals(modules, level, memo)
     print("%-14s %5s %8s %10s %6s %11s" % ("unit", "inst", "cells", "no buffers", "flops", "area_um2"))
     for row in rows:
         print("%-14s %5d %8d %10d %6d %11.0f" % row)
-    print("%-14s %5s %8d %10d %6d %11.0f" % ("das_demod", "", top[0], top[0] - top[1], top[2], top[3]))
+    print("%-14s %5s %8d %10d %6d %11.0f" % (level, "", top[0], top[0] - top[1], top[2], top[3]))
 
 
 main()

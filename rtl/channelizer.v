@@ -25,6 +25,10 @@ module channelizer #(
     localparam INDEX_WIDTH = (NUM_FREQ > 4) ? 4 : (NUM_FREQ > 2) ? 3 : (NUM_FREQ > 1) ? 2 : 1;
     localparam integer LAST_INDEX = WINDOW - 1;
 
+    // Record shift that keeps a full-scale input inside the 16-bit record
+    // The CIC gain is WINDOW^4, so the shift is 14 at D = 8 and 13 at D = 6.
+    localparam RECORD_SHIFT = $clog2(WINDOW ** 4) + 2;
+
     // Tag stages from the sample register to the last comb stage
     localparam STAGES = 11;
 
@@ -348,7 +352,9 @@ module channelizer #(
                 .baseband    (baseband_q)
             );
 
-            cic_decimator u_cic_i (
+            cic_decimator #(
+                .SHIFT       (RECORD_SHIFT)
+            ) u_cic_i (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_en     (test_en),
@@ -359,7 +365,9 @@ module channelizer #(
                 .result      (result_i)
             );
 
-            cic_decimator u_cic_q (
+            cic_decimator #(
+                .SHIFT       (RECORD_SHIFT)
+            ) u_cic_q (
                 .clk         (clk),
                 .rst_n       (rst_n),
                 .test_en     (test_en),

@@ -1,5 +1,7 @@
 // CIC decimator
-module cic_decimator (
+module cic_decimator #(
+    parameter SHIFT = 14
+) (
     input             clk,
     input             rst_n,
     input             test_en,
@@ -41,6 +43,9 @@ module cic_decimator (
     wire [16:0] rounded_high1;
     wire [29:0] rounded;
     wire        saturate;
+
+    localparam [29:0] ROUNDING = 30'd1 << (SHIFT - 1);
+    localparam [29:0] WRAPPED = 30'd1 << 29;
 
     genvar s;
 
@@ -130,20 +135,22 @@ module cic_decimator (
         end
     end
 
-    // Last comb stage with the rounding constant 2^13 folded in
+    // Last comb stage with the rounding constant 2^(SHIFT-1) folded in
     // A carry-save step adds the constant, and the sum is split into a low half and
     // two candidate high halves, so the longest carry chain is 16 bits.
     assign inverted4     = ~comb_delay4;
-    assign partial_sum   = comb3 ^ inverted4 ^ 30'h2000;
-    assign partial_carry = (comb3 & inverted4) | ((comb3 | inverted4) & 30'h2000);
+    assign partial_sum   = comb3 ^ inverted4 ^ ROUNDING;
+    assign partial_carry = (comb3 & inverted4) | ((comb3 | inverted4) & ROUNDING);
     assign rounded_low   = {1'b0, partial_sum[14:0]} + {1'b0, partial_carry[13:0], 1'b1};
     assign rounded_high0 = {1'b0, partial_sum[29:15]} + {1'b0, partial_carry[28:14]};
     assign rounded_high1 = {1'b0, partial_sum[29:15], 1'b1} + {1'b0, partial_carry[28:14], 1'b1};
     assign rounded       = {rounded_low[15] ? rounded_high1[15:1] : rounded_high0[14:0], rounded_low[14:0]};
 
     // Saturate to 16 bits
-    // Only the largest positive value overflows, and it wraps to bit pattern 0x10000.
-    assign saturate = (rounded[29:13] == 17'h10000);
+    // At a shift of 14 only the largest positive value overflows, and the
+    // rounding wraps it to bit 29 alone. At a shift of 13 (D = 6) the
+    // record stays below 0.64 of full scale and never saturates.
+    assign saturate = (rounded[29:SHIFT-1] == WRAPPED[29:SHIFT-1]);
 
     always @(posedge comb_clk[3] or negedge rst_n) begin
         if (!rst_n)
@@ -164,9 +171,9 @@ module cic_decimator (
         if (!rst_n)
             result <= 16'd0;
         else
-            result <= saturate ? 16'h7fff : rounded[29:14];
+            result <= saturate ? 16'h7fff : rounded[SHIFT+15:SHIFT];
     end
 
-    wire unused_rounded = ^{rounded[12:0], partial_carry[29], rounded_high0[15], rounded_high1[16], rounded_high1[0]};
+    wire unused_rounded = ^{rounded[SHIFT-2:0], partial_carry[29], rounded_high0[15], rounded_high1[16], rounded_high1[0]};
 
 endmodule

@@ -1,5 +1,15 @@
 // DAS demodulator chip with its pad ring
-module das_demod (
+// The define DAS_DEMOD_F3 builds the three-frequency level das_demod_f3 from
+// the same files.
+`ifdef DAS_DEMOD_F3
+module das_demod_f3 #(
+    parameter NUM_FREQ = 3
+) (
+`else
+module das_demod #(
+    parameter NUM_FREQ = 4
+) (
+`endif
     input  [13:0] adc_data,
     input         adc_clk,
     input         pulse_start,
@@ -271,7 +281,9 @@ module das_demod (
     (* keep *)
     sg13g2_IOPadIOVss u_pad_iovss_south0 ();
 
-    das_core u_core (
+    das_core #(
+        .NUM_FREQ (NUM_FREQ)
+    ) u_core (
         .adc_data    (core_adc_data),
         .adc_clk     (core_adc_clk),
         .pulse_start (core_pulse_start),

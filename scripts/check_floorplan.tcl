@@ -72,16 +72,17 @@ foreach inst $macros {
 set band_bottom [expr {[$core yMin] + $iq_height}]
 set band_top [expr {[$core yMax] - $iq_height}]
 set phase_y [dict create]
-result [expr {[llength $macros] == 10}] "10 macros found ([llength $macros])"
+set planned_macros [expr {2 * $frequencies + 2}]
+result [expr {[llength $macros] == $planned_macros}] "$planned_macros macros found ([llength $macros])"
 foreach inst $macros {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
   set box [$inst getBBox]
   set orient [$inst getOrient]
   if {$master eq $iq_master && [regexp $iq_pattern $name -> index]} {
-    set column [expr {$index % 4}]
+    set column [expr {$index % $frequencies}]
     set width [[$inst getMaster] getWidth]
-    if {$index < 4} {
+    if {$index < $frequencies} {
       set want R0
       set in_region [expr {[$box yMax] == [$core yMax]}]
       set region "north row, flush with the north edge"

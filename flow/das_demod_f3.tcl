@@ -1,0 +1,4 @@
+# das_demod_f3 physical settings, read after those of das_demod
+
+# Six history memories in two rows of three
+set frequencies 3
