@@ -16,6 +16,23 @@ else
   LEVEL_BUILD := build/$(LEVEL)
 endif
 
+# Flow threads, fixed per level so that each level's runs repeat exactly; a
+# value from the environment is not taken, one on the command line is.
+# BIST_FAIL with a stuck cell in both phase macros: bits 2F and 2F + 1.
+ifeq ($(LEVEL),das_demod)
+  LEVEL_THREADS := 8
+  BIST_FAULTY_BITS := 300
+  BIST_OTHER_BITS := C0
+else
+  LEVEL_THREADS := 6
+  BIST_FAULTY_BITS := C0
+  BIST_OTHER_BITS := 300
+endif
+ifneq ($(origin FLOW_THREADS),command line)
+  FLOW_THREADS := $(LEVEL_THREADS)
+endif
+export FLOW_THREADS
+
 # Flow stages from synthesis through global route
 include flow/flow.mk
 
@@ -29,7 +46,7 @@ include scripts/final_checks.mk
 include atpg/atpg.mk
 include scripts/patterns.mk
 
-.PHONY: all cases cases-check model-test bench function early check-placed ci signoff clean
+.PHONY: all cases cases-check model-test bench function early check-placed ci signoff signoff-level signoff-das_demod signoff-das_demod_f3 clean
 
 .DEFAULT_GOAL := all
 all: place
@@ -67,18 +84,28 @@ check-placed: $(FLOW_STAGES)/5_place.odb
 	CHECK_DB=$(FLOW_STAGES)/5_place.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl
 
 
-# Full sign-off: the chip from a clean checkout to GDS and views, the
-# sign-off command at every mode and corner, then the project's own checks
-# and the grading and simulation of the scan patterns, each run whatever the
-# others give
-signoff: finish views
+# Full sign-off of both levels, one after the other. signoff-das_demod and
+# signoff-das_demod_f3 run one level each, and can run side by side.
+signoff:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -D variant=$(FLOW_VARIANT) --out build/signoff/das_demod || status=1; \
+	$(MAKE) signoff-level LEVEL=das_demod || status=1; \
+	$(MAKE) signoff-level LEVEL=das_demod_f3 || status=1; \
+	exit $$status
+
+signoff-das_demod signoff-das_demod_f3: signoff-%:
+	$(MAKE) signoff-level LEVEL=$*
+
+# One level from a clean checkout to GDS and views, the sign-off command at
+# every mode and corner, then the project's own checks and the grading and
+# simulation of the scan patterns, each run whatever the others give
+signoff-level: finish views
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -D variant=$(FLOW_VARIANT) --out build/signoff/$(LEVEL) || status=1; \
 	$(MAKE) netlist-sims FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	CHECK_DB=$(FLOW_STAGES)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	$(MAKE) final-checks FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_SPEF_DIR=build/signoff/das_demod/parasitics || status=1; \
+	$(MAKE) final-checks FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_SPEF_DIR=build/signoff/$(LEVEL)/parasitics || status=1; \
 	$(MAKE) patterns-check FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/checks build/final_checks
+	rm -rf build/flow build/signoff build/checks build/final_checks build/atpg build/patterns build/das_demod_f3

@@ -1,8 +1,8 @@
 # Stuck-at ATPG of the final netlist and the grading of its patterns
 
-ATPG_BUILD := build/atpg
+ATPG_BUILD := $(LEVEL_BUILD)/atpg
 ATPG_BIN := $(ATPG_BUILD)/das_atpg
-ATPG_NETLIST ?= $(FLOW_STAGES)/views/das_demod.v
+ATPG_NETLIST ?= $(FLOW_STAGES)/views/$(LEVEL).v
 ATPG_THREADS ?= 8
 ATPG_SEED ?= 1
 ATPG_CONFLICTS ?= 20000
@@ -13,8 +13,8 @@ ATPG_MIN_COVERAGE := 95
 ATPG_TIME_LIMIT ?= 1800
 
 # Patterns that ship with the design, made on the netlist whose checksum they carry
-ATPG_COMMITTED := atpg/das_demod.patterns.gz
-ATPG_NEW := $(ATPG_BUILD)/run/das_demod.patterns.gz
+ATPG_COMMITTED := atpg/$(LEVEL).patterns.gz
+ATPG_NEW := $(ATPG_BUILD)/run/$(LEVEL).patterns.gz
 
 .PHONY: atpg atpg-bin atpg-model atpg-update atpg-grade atpg-grade-fault atpg-patterns patterns-check
 

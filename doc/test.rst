@@ -512,10 +512,13 @@ bits 8 and 9 the phase macros ``g_phase[0]`` and ``g_phase[1]``. It does not
 record the failing address or bit. A fail of all ten macros at once points at
 the shared controller rather than at ten arrays. The cycle counts were taken
 from the RTL and an RTL simulation of this procedure. The own BIST check on
-the final netlist runs the same frames in the same order, with the kit's SRAM
-models for the pass and a model with a stuck cell in both phase macros for
-the fail (``BIST_FAIL`` 0x300), but it polls ``STATUS`` instead of waiting a
-fixed time and prints only an upper bound on the cycles (10,497).
+the final netlist (``make bist-sim``) runs the same frames in the same order.
+It waits a fixed 10,300 cycles after the ``CONTROL`` write, reads the whole
+``STATUS`` and ``BIST_FAIL`` words, and counts the cycles in which BIST is
+busy, which must be exactly 10,244. It runs once with the kit's SRAM models,
+which must give ``STATUS`` 0x4 and ``BIST_FAIL`` 0, and once with a model
+that has a stuck cell in both phase macros, which must give ``STATUS`` 0xC
+and ``BIST_FAIL`` 0x300.
 
 March C- coverage of the arrays
 -------------------------------

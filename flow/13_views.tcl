@@ -17,10 +17,10 @@ if {[info exists ::env(VIEW_CORNER)]} {
   # Extract in a session of its own, at the corner's scaling
   set ::env(EXTRACT_DB) $stage_dir/final.odb
   set ::env(EXTRACT_CORNER) $corner
-  set ::env(EXTRACT_SPEF) $view_dir/das_demod_$corner.spef
+  set ::env(EXTRACT_SPEF) $view_dir/${level}_$corner.spef
   exec openroad -no_init -exit $project_dir/flow/extract.tcl >@ stdout 2>@ stderr
-  read_spef $view_dir/das_demod_$corner.spef
-  write_timing_model -library_name das_demod_$corner $view_dir/das_demod_$corner.lib
+  read_spef $view_dir/${level}_$corner.spef
+  write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
   puts "Wrote the $corner SPEF and Liberty"
   exit 0
 }
@@ -28,7 +28,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   load_corners $stage_dir/final.odb slow $project_dir/constraints/$mode.sdc
-  write_sdc $view_dir/das_demod_$mode.sdc
+  write_sdc $view_dir/${level}_$mode.sdc
   puts "Wrote the $mode SDC"
   exit 0
 }
@@ -38,11 +38,11 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # Netlists, with and without supplies
-write_verilog $view_dir/das_demod.v
-write_verilog -include_pwr_gnd $view_dir/das_demod_pg.v
+write_verilog $view_dir/$level.v
+write_verilog -include_pwr_gnd $view_dir/${level}_pg.v
 
 # Abstract for the next level
-write_abstract_lef -bloat_occupied_layers $view_dir/das_demod.lef
+write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
 
 # Join fields into a CSV line, quoting those with a comma or a quote
 proc csv_line {fields} {

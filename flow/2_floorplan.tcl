@@ -59,9 +59,13 @@ set sized_width [expr {sqrt($core_area * $core_aspect)}]
 set sized_height [expr {$sized_width / $core_aspect}]
 puts [format "Planned cells %.0f um2, core for %.0f%%: %.0f um2, %.1f x %.1f um" \
   $planned_cells [expr {100 * $target_utilization}] $core_area $sized_width $sized_height]
+if {$core_outline eq ""} {
+  set core_outline [list $sized_width $sized_height]
+  puts "No fixed outline: the core is sized from the synthesized cells"
+}
 lassign $core_outline core_width core_height
 set planned_utilization [expr {($macro_area + $planned_cells) / ($core_width * $core_height)}]
-puts [format "Fixed core %.2f x %.2f um: planned utilization %.1f%%" \
+puts [format "Core %.2f x %.2f um: planned utilization %.1f%%" \
   $core_width $core_height [expr {100 * $planned_utilization}]]
 lassign $utilization_band low high
 if {$planned_utilization < $low || $planned_utilization > $high} {

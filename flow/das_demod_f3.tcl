@@ -2,3 +2,7 @@
 
 # Six history memories in two rows of three
 set frequencies 3
+
+# Size the core from the synthesized cells until the first full pass has
+# measured them
+set core_outline {}

@@ -13,7 +13,7 @@ parser.add_argument("netlist", help="chip netlist (das_demod)")
 parser.add_argument("--faulty-model", default=str(sim.PROJECT / "tests" / "cases" / "RM_IHPSG13_1P_1024x64_c2_bm_bist_stuck.v"),
                     help="SRAM model with a fault, replacing the kit's model of the same macro")
 parser.add_argument("--faulty-bits", default="300",
-                    help="BIST_FAIL expected with the faulty model, in hex (phase macros: bits 8 and 9)")
+                    help="BIST_FAIL expected with the faulty model, in hex (phase macros: bits 2F and 2F + 1)")
 parser.add_argument("--busy-cycles", type=int, default=0,
                     help="expected busy cycles in place of the bench's own figure")
 parser.add_argument("--work", default="build/checks/bist", help="scratch folder")

@@ -1,7 +1,7 @@
 # Netlist simulations: scan shift, memory BIST and four-state reset
 
 PYTHON ?= python3
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := $(LEVEL_BUILD)/checks
 
 # Netlist from the latest database of the flow variant, or NETLIST=<file>
 CHECKS_DB ?= $(firstword $(wildcard $(FLOW_STAGES)/final.odb $(FLOW_STAGES)/11_eco.odb $(FLOW_STAGES)/11_droute.odb \
@@ -30,14 +30,15 @@ scan-sim: $(NETLIST)
 	$(PYTHON) scripts/scan_shift.py $(NETLIST) $(SCAN_CHAINS) --work $(CHECKS_BUILD)/scan
 
 bist-sim: $(NETLIST)
-	$(PYTHON) scripts/bist_netlist.py $(NETLIST) --work $(CHECKS_BUILD)/bist
+	$(PYTHON) scripts/bist_netlist.py $(NETLIST) --faulty-bits $(BIST_FAULTY_BITS) --work $(CHECKS_BUILD)/bist
 
 reset-sim: $(NETLIST)
 	$(PYTHON) scripts/reset_xcheck.py $(NETLIST) --work $(CHECKS_BUILD)/reset
 
 # Each check on a bad input: a cut chain, a chain file with two flops swapped,
-# a reset pin tied off, and BIST expected one cycle shorter. Passes only if
-# each check ends with its FAIL line.
+# a reset pin tied off, BIST expected one cycle shorter, and the faulty
+# model's BIST_FAIL word of the other level expected. Passes only if each
+# check ends with its FAIL line.
 CHECKS_FAULTS := $(CHECKS_BUILD)/faults
 
 define expect_failure
@@ -57,6 +58,8 @@ check-faults: $(NETLIST)
 	$(PYTHON) scripts/netlist_fault.py tie-reset $(NETLIST) $(CHECKS_FAULTS)/reset_tied.v
 	$(call expect_failure,scripts/reset_xcheck.py $(CHECKS_FAULTS)/reset_tied.v \
 	  --work $(CHECKS_FAULTS)/reset,$(CHECKS_FAULTS)/reset.out,RESET XCHECK)
-	$(call expect_failure,scripts/bist_netlist.py $(NETLIST) --busy-cycles 10243 \
+	$(call expect_failure,scripts/bist_netlist.py $(NETLIST) --faulty-bits $(BIST_FAULTY_BITS) --busy-cycles 10243 \
 	  --work $(CHECKS_FAULTS)/bist_busy,$(CHECKS_FAULTS)/bist_busy.out,BIST NETLIST)
+	$(call expect_failure,scripts/bist_netlist.py $(NETLIST) --faulty-bits $(BIST_OTHER_BITS) \
+	  --work $(CHECKS_FAULTS)/bist_bits,$(CHECKS_FAULTS)/bist_bits.out,BIST NETLIST)
 	@echo "check-faults PASS: every check failed on its bad input"

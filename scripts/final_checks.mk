@@ -1,7 +1,7 @@
 # Own checks on the final layout: clock insertion delay, decap and spare cells, TopMetal2 spacing
 
 PYTHON ?= python3
-FINAL_CHECKS := build/final_checks/$(FLOW_VARIANT)
+FINAL_CHECKS := $(LEVEL_BUILD)/final_checks/$(FLOW_VARIANT)
 FINAL_FAULTS := $(FINAL_CHECKS)/faults
 FINAL_DB := $(FLOW_STAGES)/final.odb
 FINAL_GDS := $(FLOW_STAGES)/final.gds

@@ -21,6 +21,15 @@ SRAM_MACROS = ["RM_IHPSG13_1P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_
 # come from the timing checks' delayed signals, which Icarus only aliases.
 DEFINES = ["FUNCTIONAL"]
 
+# Level under test, from the make variable LEVEL; the benches take the chip's
+# module name and ID from tests/chip.vh
+LEVEL = os.environ.get("LEVEL", "das_demod")
+if LEVEL == "das_demod_f3":
+    DEFINES.append("DAS_DEMOD_F3")
+elif LEVEL != "das_demod":
+    raise SystemExit(f"unknown level {LEVEL}")
+BENCH_INCLUDE = PROJECT / "tests"
+
 # Clock-to-Q of every flop, in ns. The kit's cells have no delay, so a flop
 # behind more clock buffers than its neighbour would see the neighbour's new Q.
 Q_DELAY_NS = 0.1
@@ -87,7 +96,7 @@ def compile_bench(name, top, sources, work, include_dirs=()):
     output = work / f"{name}.vvp"
     command = ["iverilog", "-g2012", "-o", str(output), "-s", top]
     command += [f"-D{define}" for define in DEFINES]
-    command += [f"-I{directory}" for directory in include_dirs]
+    command += [f"-I{directory}" for directory in [BENCH_INCLUDE, *include_dirs]]
     command += [str(source) for source in sources]
     say(f"Compiling {name} ({len(sources)} files)")
     start = time.time()

@@ -1,9 +1,9 @@
 # Scan pattern simulations on the final netlist: parallel load, serial with SDF, planted faults
 
 PYTHON ?= python3
-PATTERNS_BUILD := build/patterns
-PATTERNS_FILE ?= atpg/das_demod.patterns.gz
-PATTERNS_NETLIST ?= $(FLOW_STAGES)/views/das_demod.v
+PATTERNS_BUILD := $(LEVEL_BUILD)/patterns
+PATTERNS_FILE ?= atpg/$(LEVEL).patterns.gz
+PATTERNS_NETLIST ?= $(FLOW_STAGES)/views/$(LEVEL).v
 PATTERNS_DB ?= $(FLOW_STAGES)/final.odb
 PATTERNS_SPEF_DIR ?= $(FLOW_STAGES)/views
 
@@ -18,7 +18,7 @@ PATTERNS_STUCK ?= u_core.u_channelizer.freq[2].u_cic_q.comb_delay1[10]$$_DFF_PN0
 patterns_run = $(PYTHON) scripts/patterns_check.py
 patterns_inputs = --netlist $(PATTERNS_NETLIST) --patterns $(PATTERNS_FILE)
 patterns_parallel = $(patterns_run) parallel $(patterns_inputs) --work $(PATTERNS_BUILD)/parallel
-patterns_serial = $(patterns_run) serial $(patterns_inputs) --corner $(1) --sdf $(PATTERNS_BUILD)/das_demod_$(1).sdf \
+patterns_serial = $(patterns_run) serial $(patterns_inputs) --corner $(1) --sdf $(PATTERNS_BUILD)/$(LEVEL)_$(1).sdf \
   --patterns-limit $(PATTERNS_SERIAL) --work $(PATTERNS_BUILD)/serial_$(1)
 
 # Write a corner's SDF from the final database in a session of its own. It
@@ -26,12 +26,12 @@ patterns_serial = $(patterns_run) serial $(patterns_inputs) --corner $(1) --sdf 
 # given from anywhere and take 20 s.
 define patterns_sdf
 	@test -f $(PATTERNS_DB) || (echo "No database $(PATTERNS_DB): run the flow or give PATTERNS_DB="; exit 1)
-	@test -f $(PATTERNS_SPEF_DIR)/das_demod_$(1).spef || \
-	  (echo "No SPEF $(PATTERNS_SPEF_DIR)/das_demod_$(1).spef: run make views or give PATTERNS_SPEF_DIR="; exit 1)
+	@test -f $(PATTERNS_SPEF_DIR)/$(LEVEL)_$(1).spef || \
+	  (echo "No SPEF $(PATTERNS_SPEF_DIR)/$(LEVEL)_$(1).spef: run make views or give PATTERNS_SPEF_DIR="; exit 1)
 	@mkdir -p $(PATTERNS_BUILD)
-	@echo "Writing $(PATTERNS_BUILD)/das_demod_$(1).sdf from $(PATTERNS_DB) at the $(1) corner"
-	@FLOW_THREADS=2 SDF_DB=$(PATTERNS_DB) SDF_CORNER=$(1) SDF_SPEF=$(PATTERNS_SPEF_DIR)/das_demod_$(1).spef \
-	  SDF_OUT=$(PATTERNS_BUILD)/das_demod_$(1).sdf $(FLOW_OPENROAD) scripts/write_sdf.tcl \
+	@echo "Writing $(PATTERNS_BUILD)/$(LEVEL)_$(1).sdf from $(PATTERNS_DB) at the $(1) corner"
+	@FLOW_THREADS=2 SDF_DB=$(PATTERNS_DB) SDF_CORNER=$(1) SDF_SPEF=$(PATTERNS_SPEF_DIR)/$(LEVEL)_$(1).spef \
+	  SDF_OUT=$(PATTERNS_BUILD)/$(LEVEL)_$(1).sdf $(FLOW_OPENROAD) scripts/write_sdf.tcl \
 	  > $(PATTERNS_BUILD)/sdf_$(1).log 2>&1 || (tail -20 $(PATTERNS_BUILD)/sdf_$(1).log; exit 1)
 	@grep -E 'unannotated|^Wrote' $(PATTERNS_BUILD)/sdf_$(1).log
 endef
@@ -90,6 +90,6 @@ patterns-faults:
 	@grep -q -E '^PATTERNS PARALLEL FAIL: .* 1 mismatches' $(PATTERNS_FAULTS)/flipped.out
 	$(call patterns_sdf,fast)
 	$(call expect_pattern_failure,$(patterns_run) serial $(patterns_inputs) --corner fast \
-	  --sdf $(PATTERNS_BUILD)/das_demod_fast.sdf --patterns-limit 0 --hold-fault --work $(PATTERNS_FAULTS)/hold,\
+	  --sdf $(PATTERNS_BUILD)/$(LEVEL)_fast.sdf --patterns-limit 0 --hold-fault --work $(PATTERNS_FAULTS)/hold,\
 	  $(PATTERNS_FAULTS)/hold.out,PATTERNS SERIAL FAST)
 	@echo "patterns-faults PASS: every run failed on its bad input"

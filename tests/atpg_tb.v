@@ -1,5 +1,6 @@
 // Scan pattern bench
 `timescale 1ns/1ps
+`include "chip.vh"
 
 module atpg_tb;
 
@@ -23,7 +24,7 @@ module atpg_tb;
     wire [OUTPUTS-1:0] sense;
     reg                scan_clk = 1'b0;
 
-    das_demod dut (
+    `CHIP dut (
         .adc_clk     (drive[21]),
         .adc_data    (drive[20:7]),
         .pulse_start (drive[6]),

@@ -1,5 +1,6 @@
 // Memory BIST bench over SPI
 `timescale 1ns/1ps
+`include "chip.vh"
 
 module bist_tb;
 
@@ -14,7 +15,7 @@ module bist_tb;
     localparam [6:0] REG_CONTROL = 7'h01;
     localparam [6:0] REG_STATUS = 7'h02;
     localparam [6:0] REG_BIST_FAIL = 7'h03;
-    localparam [31:0] ID_VALUE = 32'hDA5D0104;
+    localparam [31:0] ID_VALUE = `CHIP_ID;
     localparam [7:0] STATUS_ACCEPTED = 8'h5A;
 
     reg        adc_clk = 1'b0;
@@ -33,7 +34,7 @@ module bist_tb;
     wire       out_frame;
     wire       spi_miso;
 
-    das_demod dut (
+    `CHIP dut (
         .adc_data    (adc_data),
         .adc_clk     (adc_clk),
         .pulse_start (pulse_start),

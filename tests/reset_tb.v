@@ -1,5 +1,6 @@
 // Four-state reset bench
 `timescale 1ns/1ps
+`include "chip.vh"
 
 module reset_tb;
 
@@ -10,7 +11,7 @@ module reset_tb;
     localparam REPORT_LIMIT = 10;
     localparam [6:0] REG_ID = 7'h00;
     localparam [6:0] REG_STATUS = 7'h02;
-    localparam [31:0] ID_VALUE = 32'hDA5D0104;
+    localparam [31:0] ID_VALUE = `CHIP_ID;
     localparam [7:0] STATUS_ACCEPTED = 8'h5A;
 
     reg        adc_clk = 1'b0;
@@ -29,7 +30,7 @@ module reset_tb;
     wire       out_frame;
     wire       spi_miso;
 
-    das_demod dut (
+    `CHIP dut (
         .adc_data    (adc_data),
         .adc_clk     (adc_clk),
         .pulse_start (pulse_start),

@@ -1,5 +1,6 @@
 // Scan chain shift bench
 `timescale 1ns/1ps
+`include "chip.vh"
 
 module scan_shift_tb;
 
@@ -28,7 +29,7 @@ module scan_shift_tb;
     wire       out_frame;
     wire       spi_miso;
 
-    das_demod dut (
+    `CHIP dut (
         .adc_data    (adc_data),
         .adc_clk     (adc_clk),
         .pulse_start (pulse_start),
