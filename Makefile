@@ -58,9 +58,11 @@ cases:
 model-test:
 	$(PYTHON) model/test_das_model.py
 
-# The committed case files are what the generator writes
+# The committed case files are what the generator writes, and no other
+# file appears beside them
 cases-check: cases
 	git diff --exit-code --stat -- tests/cases
+	@test -z "$$(git status --porcelain -- tests/cases)" || (git status --short -- tests/cases; exit 1)
 
 # Function: lock, design and bench under the sign-off command
 bench:
@@ -101,6 +103,7 @@ signoff-das_demod signoff-das_demod_f3: signoff-%:
 signoff-level: finish views
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -D variant=$(FLOW_VARIANT) --out build/signoff/$(LEVEL) || status=1; \
+	$(if $(filter das_demod,$(LEVEL)),$(MAKE) synth-check FLOW_VARIANT=$(FLOW_VARIANT) || status=1;) \
 	$(MAKE) netlist-sims FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	CHECK_DB=$(FLOW_STAGES)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) final-checks FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_SPEF_DIR=build/signoff/$(LEVEL)/parasitics || status=1; \

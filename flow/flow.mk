@@ -168,3 +168,30 @@ check-density:
 	  -rd input=$(abspath $(FLOW_STAGES))/final.gds -rd topcell=$(LEVEL) -rd threads=2 \
 	  -rd report=$(abspath $(FLOW_STAGES))/reports/density.lyrdb -rd log=$(abspath $(FLOW_STAGES))/reports/density.log
 	@grep 'Density %' $(FLOW_STAGES)/reports/density.log
+
+# das_demod's synthesized netlist, without source locations, must stay that
+# of release 1.2 (run r12b), so that the level keeps release 1.2's logic.
+# synth-check-fault shows the check failing on a netlist with one cell changed.
+RELEASE_SYNTH_SHA256 := 677b43a4beac811f6c093cd91720153309aa27b507efb8fa51543f4761adf0cc
+SYNTH_NETLIST ?= $(FLOW_BUILD)/results/ihp-sg13g2/$(LEVEL)/$(FLOW_VARIANT)/1_2_yosys.v
+synth_digest = grep -v '^ *(\* src = ' $(1) | sha256sum | cut -d' ' -f1
+
+.PHONY: synth-check synth-check-fault
+
+synth-check:
+	@test -f $(SYNTH_NETLIST) || (echo "SYNTH CHECK FAIL: no netlist $(SYNTH_NETLIST)"; exit 1)
+	@digest=$$($(call synth_digest,$(SYNTH_NETLIST))); \
+	if [ "$$digest" = "$(RELEASE_SYNTH_SHA256)" ]; then \
+	  echo "SYNTH CHECK PASS: $(SYNTH_NETLIST) is release 1.2's netlist ($$digest)"; \
+	else \
+	  echo "SYNTH CHECK FAIL: $(SYNTH_NETLIST) gives $$digest, release 1.2's is $(RELEASE_SYNTH_SHA256)"; exit 1; \
+	fi
+
+synth-check-fault:
+	@test -f $(SYNTH_NETLIST) || (echo "No netlist $(SYNTH_NETLIST)"; exit 1)
+	@mkdir -p $(FLOW_BUILD)/synth_fault
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_and2_1 /' $(SYNTH_NETLIST) > $(FLOW_BUILD)/synth_fault/1_2_yosys.v
+	$(MAKE) --no-print-directory synth-check SYNTH_NETLIST=$(FLOW_BUILD)/synth_fault/1_2_yosys.v > $(FLOW_BUILD)/synth_fault/check.out 2>&1 || true
+	@cat $(FLOW_BUILD)/synth_fault/check.out | grep 'SYNTH CHECK'
+	@grep -q '^SYNTH CHECK FAIL' $(FLOW_BUILD)/synth_fault/check.out
+	@echo "synth-check-fault PASS: the check failed on a netlist with one cell changed"

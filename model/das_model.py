@@ -8,8 +8,6 @@ import sys
 
 import numpy as np
 
-NUM_FREQ = 4
-D = 2 * NUM_FREQ
 MAX_RANGE = 2048
 CIC_STAGES = 4
 CIC_WIDTH = 30
@@ -33,10 +31,6 @@ ADDR_LEAK = 0x07
 ADDR_NCO_STEP = 0x08
 ADDR_NCO_OFFSET = 0x10
 ADDR_GAIN = 0x18
-ID_VALUE = 0xDA5D0100 | NUM_FREQ
-
-# Settings that the units downstream load with the first record of a pulse
-PULSE_SETTINGS = [ADDR_THRESHOLD, ADDR_LEAK] + [ADDR_GAIN + f for f in range(NUM_FREQ)]
 
 # Case file opcodes
 OP_WRITE = 0x01
@@ -46,6 +40,27 @@ OP_END = 0xFF
 
 CORDIC_ITERATIONS = 16
 CORDIC_ANGLES = [round(65536 * math.atan(2.0 ** -i) / (2 * math.pi)) for i in range(CORDIC_ITERATIONS)]
+
+LEVELS = (4, 3)
+
+
+def set_level(num_freq):
+    """Select the number of probe frequencies; every size that depends on it follows"""
+    global NUM_FREQ, D, RECORD_SHIFT, ID_VALUE, PULSE_SETTINGS
+    if num_freq not in LEVELS:
+        raise ValueError("no chip level with %d frequencies" % num_freq)
+    NUM_FREQ = num_freq
+    D = 2 * num_freq
+
+    # Two bits above the CIC gain D^4: 14 at D = 8, 13 at D = 6
+    RECORD_SHIFT = (D ** CIC_STAGES - 1).bit_length() + 2
+    ID_VALUE = 0xDA5D0100 | num_freq
+
+    # Settings that the units downstream load with the first record of a pulse
+    PULSE_SETTINGS = [ADDR_THRESHOLD, ADDR_LEAK] + [ADDR_GAIN + f for f in range(num_freq)]
+
+
+set_level(4)
 
 
 class ModelError(Exception):
@@ -98,7 +113,7 @@ def cic_kernel():
 
 
 def round_record(y):
-    r = (y + (1 << 13)) >> 14
+    r = (y + (1 << (RECORD_SHIFT - 1))) >> RECORD_SHIFT
     return max(-32768, min(32767, r))
 
 
@@ -252,6 +267,7 @@ class DasModel:
         self.phase_memory = [None] * MAX_RANGE
         self.pulses = []
         self.fade_moments = []
+        self.record_peak = 0
 
     def reset_registers(self):
         """What rst_n clears: registers, flags and history state, not the memories"""
@@ -360,6 +376,7 @@ class DasModel:
         settings = pulse.settings
         positions = settings["range"]
         rec_i, rec_q = channelize(samples, settings["steps"], settings["offsets"], positions)
+        self.record_peak = max([self.record_peak] + [abs(r) for values in rec_i + rec_q for r in values])
         records = []
         for p in range(positions):
             products = []
@@ -574,7 +591,10 @@ def main():
     parser = argparse.ArgumentParser(description="Run the reference model on a case")
     parser.add_argument("case", help="case path without suffix, for example tests/cases/r1")
     parser.add_argument("-o", "--output", help="write the expected records to this file")
+    parser.add_argument("--num-freq", type=int, choices=LEVELS, default=4,
+                        help="probe frequencies of the chip level (4 for das_demod, 3 for das_demod_f3)")
     args = parser.parse_args()
+    set_level(args.num_freq)
 
     adc = read_hex(args.case + ".adc.hex")
     ops = load_ops(args.case + ".ops.hex")

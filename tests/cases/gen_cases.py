@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Test case generator"""
 
+import argparse
 import math
 import os
 import random
@@ -13,7 +14,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
 import das_model as model  # noqa: E402
-from das_model import D, NUM_FREQ, Op  # noqa: E402
+from das_model import Op  # noqa: E402
 
 SAMPLE_RATE = 100e6
 OP_SPACING = 220
@@ -36,7 +37,8 @@ OFFSETS = [0x00000000, 0x40000000, 0x9E3779B9, 0x2545F491]
 R3_OFFSETS = [0x12345678, 0x5BD1E995, 0xC2B2AE35, 0x27D4EB2F]
 
 # Fade threshold with bit 14 set, and gains and amplitude that put the
-# typical magnitude above it
+# typical magnitude above it at four frequencies. At three the median
+# magnitude comes out just under it, so about half the records fade.
 FADE_THRESHOLD = 0x4E20
 FADE_GAINS = (240, 224, 208, 192)
 FADE_AMPLITUDE = 2400
@@ -47,6 +49,26 @@ def nco_step(mhz):
 
 
 STEPS = [nco_step(f) for f in FREQUENCIES_MHZ]
+
+# Case folder of each level. The four-frequency files are kept exactly as
+# released, so only the other levels carry a header line.
+FOLDERS = {4: HERE, 3: os.path.join(HERE, "f3")}
+HEADERS = {3: "// Written by tests/cases/gen_cases.py from model/das_model.py for das_demod_f3 (3 frequencies, D = 6)\n"}
+
+
+def select_level(num_freq):
+    global D, NUM_FREQ
+    model.set_level(num_freq)
+    D = model.D
+    NUM_FREQ = model.NUM_FREQ
+
+
+def per_frequency(values):
+    """Amplitudes of the live frequencies, scaled so that their sum is that of the four-frequency case"""
+    return [value * 4 / NUM_FREQ for value in values[:NUM_FREQ]]
+
+
+select_level(4)
 
 
 class Case:
@@ -90,7 +112,8 @@ class Case:
         self.next_op = at + OP_SPACING
         return op
 
-    def configure(self, steps=STEPS, offsets=OFFSETS, gains=(128,) * NUM_FREQ, control=1, **regs):
+    def configure(self, steps=STEPS, offsets=OFFSETS, gains=None, control=1, **regs):
+        gains = (128,) * NUM_FREQ if gains is None else gains
         for name, value in regs.items():
             self.write(ADDR[name.upper()], value)
         for f in range(NUM_FREQ):
@@ -153,7 +176,9 @@ class Case:
         starts = sorted(op.start for op in self.ops)
         check(all(b - a >= OP_SPACING for a, b in zip(starts, starts[1:])), "%s: ops closer than %d words" % (
             self.name, OP_SPACING))
-        self.records = model.DasModel().run(self.words(), self.ops)
+        chip = model.DasModel()
+        self.records = chip.run(self.words(), self.ops)
+        self.record_peak = chip.record_peak
         for op in self.ops:
             if op.code == model.OP_READ:
                 op.data = op.result
@@ -163,16 +188,20 @@ class Case:
 
     def save(self):
         words = self.words()
-        base = os.path.join(HERE, self.name)
+        base = os.path.join(FOLDERS[NUM_FREQ], self.name)
+        header = HEADERS.get(NUM_FREQ, "")
         with open(base + ".adc.hex", "w") as handle:
+            handle.write(header)
             handle.writelines("%04x\n" % w for w in words)
         with open(base + ".ops.hex", "w") as handle:
+            handle.write(header)
             for op in self.ops:
                 if op.note:
                     handle.write("// %s\n" % op.note)
                 handle.write("%020x\n" % op.word())
             handle.write("%020x\n" % Op(model.OP_END, len(words)).word())
         with open(base + ".exp.hex", "w") as handle:
+            handle.write(header)
             handle.writelines("%016x\n" % r.word() for r in self.records)
         return len(words)
 
@@ -230,8 +259,8 @@ def case_workload():
     period = start_offset + positions * D + 6
     check(period % D != 0, "workload period is a multiple of D")
 
-    # Four tones near full scale with combined and single fades
-    scene = Scene(case.rng, positions, [2600, 2550, 2500, 2450], low=0.6)
+    # One tone a frequency, near full scale together, with combined and single fades
+    scene = Scene(case.rng, positions, per_frequency([2600, 2550, 2500, 2450]), low=0.6)
     for first in (140, 611, 1017, 1502, 1931):
         for f in range(NUM_FREQ):
             scene.fade(f, first, 2, 0.03)
@@ -245,7 +274,7 @@ def case_workload():
         case.level = np.zeros(0, dtype=np.int64)
         case.next_op = FIRST_OP
         word = case.configure(range=positions, start_offset=start_offset, threshold=threshold, leak=3,
-                              gains=(128, 120, 136, 112))
+                              gains=(128, 120, 136, 112)[:NUM_FREQ])
         for m in range(pulses):
             case.pulse(word + m * period)
         length = word + pulses * period + TAIL
@@ -267,8 +296,8 @@ def case_workload():
     check(len(records) == pulses * positions, "workload record count")
     check(0 < faded < len(records) // 50, "workload fade count %d" % faded)
     check(peak >= FULL_SCALE, "workload does not reach full scale")
-    return case, "range 2,048, 5 pulses with period %d (6 words between windows), threshold %d, %d faded records, input peak %d" % (
-        period, threshold, faded, peak)
+    return case, ("range 2,048, 5 pulses with period %d (6 words between windows), threshold %d, %d faded records, "
+                  "input peak %d, peak record %d") % (period, threshold, faded, peak, case.record_peak)
 
 
 def case_r1():
@@ -282,7 +311,7 @@ def case_r1():
     for m in range(pulses):
         case.pulse(word + m * period)
     length = word + pulses * period + TAIL
-    scene = Scene(case.rng, positions, [1900, 1850, 1800, 1750])
+    scene = Scene(case.rng, positions, per_frequency([1900, 1850, 1800, 1750]))
     strains = [strain_wave(positions, m, slope=0.4) for m in range(pulses)]
     paint_pulses(case, scene, strains, [start_offset] * pulses, end=length)
     case.add_noise(4)
@@ -296,8 +325,8 @@ def case_r1():
         cleared = model.channelize(signed[first:], STEPS, OFFSETS, 3)
         running = model.channelize(signed[first - 3 * D:], STEPS, OFFSETS, 6)
         check(all(cleared[0][f] != running[0][f][3:] for f in range(NUM_FREQ)), "r1 pulse %d insensitive" % m)
-    return case, "range 32, start offset 5, %d pulses with period %d (%d mod 8), signal before every window" % (
-        pulses, period, period % D)
+    return case, "range 32, start offset 5, %d pulses with period %d (%d mod %d), signal before every window" % (
+        pulses, period, period % D, D)
 
 
 def case_r2():
@@ -313,7 +342,7 @@ def case_r2():
     length = word + pulses * period + TAIL
 
     # Amplitude step at one position, phase step at another from pulse 3 on
-    scene = Scene(case.rng, positions, [2000, 2000, 2000, 2000], low=1.0)
+    scene = Scene(case.rng, positions, per_frequency([2000, 2000, 2000, 2000]), low=1.0)
     for f in range(NUM_FREQ):
         scene.phase[f][:] = 0.7 * f
         scene.amplitude[f][:step_position] = 500
@@ -365,7 +394,7 @@ def case_r3():
     # Leave every setting away from its reset value, then rst_n
     case.next_op = starts[-1] + period
     stale = [(model.ADDR_NCO_OFFSET + f, R3_OFFSETS[f]) for f in range(NUM_FREQ)]
-    stale += [(model.ADDR_GAIN + f, gain) for f, gain in enumerate((96, 160, 200, 64))]
+    stale += [(model.ADDR_GAIN + f, gain) for f, gain in enumerate((96, 160, 200, 64)[:NUM_FREQ])]
     stale += [(model.ADDR_THRESHOLD, 0xFFFFFF), (model.ADDR_LEAK, 9), (model.ADDR_RANGE, 100),
               (model.ADDR_START_OFFSET, 99)]
     for address, value in stale:
@@ -390,7 +419,7 @@ def case_r3():
     for s in starts:
         case.pulse(s)
     length = starts[-1] + long_period + TAIL
-    scene = Scene(case.rng, model.MAX_RANGE, [1800, 1800, 1800, 1800])
+    scene = Scene(case.rng, model.MAX_RANGE, per_frequency([1800, 1800, 1800, 1800]))
     strains = [strain_wave(model.MAX_RANGE, m, slope=0.6) for m in range(len(starts))]
     paint_pulses(case, scene, strains, offsets_of_pulse, end=length)
     case.add_noise(4)
@@ -419,11 +448,12 @@ def case_r3():
 
 def case_r4():
     case = Case("r4", 5)
-    positions = 160
+    positions = 1280 // D
     start_offset = 3
     pulses = 7
     period = start_offset + positions * D
-    scene = Scene(case.rng, positions, [2000, 1950, 1900, 1850], low=0.3)
+    gains = (64, 200, 0, 255)[:NUM_FREQ]
+    scene = Scene(case.rng, positions, per_frequency([2000, 1950, 1900, 1850]), low=0.3)
     for first in (30, 77, 121):
         for f in range(NUM_FREQ):
             scene.fade(f, first, 2, 0.15)
@@ -441,7 +471,7 @@ def case_r4():
 
         # Settings written during pulses 2 and 4, after their first records
         case.next_op = starts[2] + 80
-        for f, gain in enumerate((64, 200, 0, 255)):
+        for f, gain in enumerate(gains):
             case.write(model.ADDR_GAIN + f, gain)
         case.write(model.ADDR_THRESHOLD, threshold)
         check(case.ready() <= starts[3], "r4 writes overlap pulse 3")
@@ -469,9 +499,9 @@ def case_r4():
     last = [pulse_records(records, m)[-1].last_word for m in range(pulses)]
     firsts = [pulse_records(records, m)[0].last_word for m in range(pulses)]
     check(all(firsts[m + 1] - last[m] == D + start_offset for m in range(pulses - 1)), "r4 pulses not back to back")
-    return case, ("range 160, start offset 3, %d back-to-back pulses; gains 64/200/0/255 and threshold %d "
+    return case, ("range %d, start offset 3, %d back-to-back pulses; gains %s and threshold %d "
                   "written during pulse 2, LEAK 1 during pulse 4; %d faded records from pulse 3 on") % (
-        pulses, threshold, sum(late))
+        positions, pulses, "/".join(str(g) for g in gains), threshold, sum(late))
 
 
 def case_fade():
@@ -480,14 +510,14 @@ def case_fade():
     pulses = 7
     period = 400
     threshold = FADE_THRESHOLD
-    gains = FADE_GAINS
+    gains = FADE_GAINS[:NUM_FREQ]
     word = case.configure(range=positions, start_offset=0, threshold=threshold, leak=2, gains=gains)
     starts = [word + m * period for m in range(pulses)]
     for s in starts:
         case.pulse(s)
     length = starts[-1] + period + TAIL
 
-    scene = Scene(case.rng, positions, [FADE_AMPLITUDE] * NUM_FREQ, low=0.8)
+    scene = Scene(case.rng, positions, per_frequency([FADE_AMPLITUDE] * 4), low=0.8)
     strains = [strain_wave(positions, m, slope=0.5) for m in range(pulses)]
     noise = np.array([case.rng.randint(-3, 3) for _ in range(length)], dtype=float)
 
@@ -590,7 +620,7 @@ def case_collide():
     start_offset = 2
     segments = [16, 1024, 40]
     scene_positions = max(segments)
-    scene = Scene(case.rng, scene_positions, [1900, 1900, 1900, 1900])
+    scene = Scene(case.rng, scene_positions, per_frequency([1900, 1900, 1900, 1900]))
     word = case.configure(range=segments[0], start_offset=start_offset, leak=3)
 
     starts = []
@@ -600,7 +630,7 @@ def case_collide():
             case.next_op = starts[-1] + start_offset + segments[number - 1] * D + 50
             case.write(model.ADDR_RANGE, positions)
             word = case.ready()
-        # Periods with every remainder modulo D, back to back plus 0 to 7 words
+        # Periods with every remainder modulo D, back to back plus 0 to D - 1 words
         gaps = list(range(D))
         base = start_offset + positions * D
         if positions == 40:
@@ -630,10 +660,12 @@ def case_collide():
 
     periods = [b - a for a, b in zip(starts, starts[1:])]
     hists = [pulse_records(records, m)[0].hist for m in range(len(starts))]
-    check(hists == [0, 1] + [2] * 7 + [0, 1] + [2] * 7 + [0, 1, 2, 2, 2, 0, 1, 2, 2], "collide history %s" % hists)
-    return case, ("ranges 16, 1,024 and 40, start offset 2, nine pulses each with periods back to back plus 0 to 7 "
-                  "words (remainders %s mod 8); NCO_STEP_2 written 15 words after pulse %d; history states %s") % (
-        sorted(set(p % D for p in periods)), starts.index(note_op.start - 15), "".join(str(h) for h in hists))
+    segment = [0, 1] + [2] * (D - 1)
+    check(hists == segment + segment + [0, 1, 2, 2, 2, 0, 1] + [2] * (D - 6), "collide history %s" % hists)
+    return case, ("ranges 16, 1,024 and 40, start offset 2, %d pulses each with periods back to back plus 0 to %d "
+                  "words (remainders %s mod %d); NCO_STEP_2 written 15 words after pulse %d; history states %s") % (
+        D + 1, D - 1, sorted(set(p % D for p in periods)), D, starts.index(note_op.start - 15),
+        "".join(str(h) for h in hists))
 
 
 def case_overrun():
@@ -673,7 +705,7 @@ def case_overrun():
     case.read(model.ADDR_STATUS, 0)
     length = case.next_op + model.WRITE_WINDOW + TAIL
 
-    scene = Scene(case.rng, positions, [1900, 1900, 1900, 1900])
+    scene = Scene(case.rng, positions, per_frequency([1900, 1900, 1900, 1900]))
     strains = [strain_wave(positions, m, slope=0.5) for m in range(len(starts))]
     case.starts = starts
     paint_pulses(case, scene, strains, [start_offset] * len(starts), end=length)
@@ -742,7 +774,7 @@ def case_faded():
 
     for s in starts:
         case.pulse(s)
-    scene = Scene(case.rng, positions, [1900, 1900, 1900, 1900])
+    scene = Scene(case.rng, positions, per_frequency([1900, 1900, 1900, 1900]))
     strains = [strain_wave(positions, m, slope=0.5) for m in range(len(starts))]
     paint_pulses(case, scene, strains, [0] * len(starts), end=length)
     case.add_noise(4)
@@ -771,7 +803,7 @@ def case_offset():
     for m in range(pulses):
         case.pulse(word + m * period)
     length = word + pulses * period + TAIL
-    scene = Scene(case.rng, positions, [2300, 2300, 2300, 2300], low=0.9)
+    scene = Scene(case.rng, positions, per_frequency([2300, 2300, 2300, 2300]), low=0.9)
     strains = [strain_wave(positions, m, slope=0.5) for m in range(pulses)]
     paint_pulses(case, scene, strains, [start_offset] * pulses, end=length)
     case.add_noise(4)
@@ -789,25 +821,89 @@ def case_offset():
     return case, "range 24, %d pulses, offset-binary codes 0x0000 to 0x3fff, same records as two's complement" % pulses
 
 
+def full_scale_records():
+    """Records of a DC input at either end of the ADC range, mixed with the table's largest value"""
+    gain = D ** model.CIC_STAGES
+    return [model.round_record(((sample * 32767) >> 11) * gain) for sample in (FULL_SCALE, -FULL_SCALE - 1)]
+
+
+def case_fullscale():
+    case = Case("fullscale", 12)
+    positions = 128
+    pulses = 5
+    period = positions * D + 40
+
+    # All NCOs turn one table step a sample, a third of a turn apart, and the
+    # input is a clipped tone at that rate. The records come within a few
+    # counts of the full-scale DC bound where the tone peaks on the NCO
+    # phase. At so low a rate the record angle follows the NCO, so the
+    # products' angles stay near 0 or half a turn, and the case checks the
+    # size of the records more than their phase.
+    step = 1 << 22
+    steps = [step] * NUM_FREQ
+    offsets = [(f << 32) // NUM_FREQ for f in range(NUM_FREQ)]
+    word = case.configure(steps=steps, offsets=offsets, gains=(255,) * NUM_FREQ, range=positions, start_offset=0,
+                          leak=2)
+    starts = [word + m * period for m in range(pulses)]
+    for s in starts:
+        case.pulse(s)
+    length = starts[-1] + period + TAIL
+
+    # Paint the tone with a phase that drifts along the fiber and from pulse to pulse
+    case.grow(length)
+    for m, begin in enumerate(starts):
+        end = starts[m + 1] if m + 1 < pulses else length
+        n = np.arange(begin, end) - begin
+        p = np.clip(n // D, 0, positions - 1)
+        strain = strain_wave(positions, m, slope=0.7, event=(64, 20, 1.5, 3))
+        turn = (n * step % (1 << 32)) / float(1 << 32)
+        case.signal[begin:end] = 1.05 * FULL_SCALE * np.cos(2 * np.pi * turn + strain[p])
+    case.finish(length)
+    records = case.run()
+
+    high, low = full_scale_records()
+    peak = case.record_peak
+    check(len(records) == pulses * positions, "fullscale record count")
+    check(0.99 * high <= peak <= -low, "fullscale: peak record %d, full-scale DC records %d and %d" % (peak, high, low))
+    check(peak < 32767, "fullscale: peak record %d saturates" % peak)
+    return case, ("range %d, %d pulses of a clipped full-scale tone at the NCO rate, gains 255; peak record %d "
+                  "(%.3f of the 16-bit range), full-scale DC records %d and %d") % (
+        positions, pulses, peak, peak / 32768.0, high, low)
+
+
 CASES = [case_workload, case_r1, case_r2, case_r3, case_r4, case_fade, case_collide, case_overrun, case_offset,
          case_faded]
 
+# Only the three-frequency level has the full-scale case, because its
+# record shift is new and the four-frequency files stay as released
+LEVEL_CASES = {4: CASES, 3: CASES + [case_fullscale]}
+
 
 def main():
-    names = sys.argv[1:]
+    parser = argparse.ArgumentParser(description="Write the test cases of each chip level from the reference model")
+    parser.add_argument("names", nargs="*", help="cases to write, default all")
+    parser.add_argument("--num-freq", type=int, choices=model.LEVELS, action="append",
+                        help="chip level by its number of frequencies, default every level")
+    args = parser.parse_args()
     begin = time.time()
     total_bytes = 0
-    for build in CASES:
-        name = build.__name__[len("case_"):]
-        if names and name not in names:
-            continue
-        started = time.time()
-        case, summary = build()
-        words = case.save()
-        size = sum(os.path.getsize(os.path.join(HERE, name + suffix)) for suffix in (".adc.hex", ".ops.hex", ".exp.hex"))
-        total_bytes += size
-        print("%-8s %6d words %5d records %4d ops %8d bytes %5.1f s  %s" % (
-            name, words, len(case.records), len(case.ops), size, time.time() - started, summary))
+    for num_freq in args.num_freq or model.LEVELS:
+        select_level(num_freq)
+        folder = FOLDERS[num_freq]
+        print("level of %d frequencies, D = %d, record shift %d, into %s" % (
+            NUM_FREQ, D, model.RECORD_SHIFT, os.path.relpath(folder)))
+        for build in LEVEL_CASES[num_freq]:
+            name = build.__name__[len("case_"):]
+            if args.names and name not in args.names:
+                continue
+            started = time.time()
+            case, summary = build()
+            words = case.save()
+            size = sum(os.path.getsize(os.path.join(folder, name + suffix))
+                       for suffix in (".adc.hex", ".ops.hex", ".exp.hex"))
+            total_bytes += size
+            print("%-9s %6d words %5d records %4d ops %8d bytes %5.1f s  %s" % (
+                name, words, len(case.records), len(case.ops), size, time.time() - started, summary))
     print("generated in %.1f s, %d bytes" % (time.time() - begin, total_bytes))
 
 
