@@ -97,17 +97,22 @@ signoff:
 signoff-das_demod signoff-das_demod_f3: signoff-%:
 	$(MAKE) signoff-level LEVEL=$*
 
-# One level from a clean checkout to GDS and views, the sign-off command at
-# every mode and corner, then the project's own checks and the grading and
-# simulation of the scan patterns, each run whatever the others give
+# One level from a clean checkout to GDS and views, then the sign-off
+# command at every mode and corner and the project's own checks, each run
+# whatever the others give. The grading and simulation of the scan patterns
+# need only the views and take longest, so they run beside the rest, their
+# output in $(LEVEL_BUILD)/patterns/check.out.
 signoff-level: finish views
+	@mkdir -p $(PATTERNS_BUILD)
 	status=0; \
+	$(MAKE) patterns-check FLOW_VARIANT=$(FLOW_VARIANT) > $(PATTERNS_BUILD)/check.out 2>&1 & patterns=$$!; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) -D variant=$(FLOW_VARIANT) --out build/signoff/$(LEVEL) || status=1; \
 	$(if $(filter das_demod,$(LEVEL)),$(MAKE) synth-check FLOW_VARIANT=$(FLOW_VARIANT) || status=1;) \
 	$(MAKE) netlist-sims FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
 	CHECK_DB=$(FLOW_STAGES)/final.odb $(FLOW_OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	$(MAKE) final-checks FLOW_VARIANT=$(FLOW_VARIANT) CLOCK_SPEF_DIR=build/signoff/$(LEVEL)/parasitics || status=1; \
-	$(MAKE) patterns-check FLOW_VARIANT=$(FLOW_VARIANT) || status=1; \
+	wait $$patterns || status=1; \
+	echo "Scan patterns:"; grep -h -E '^(PATTERNS [A-Z ]*|COVERAGE CHECK|ATPG) (PASS|FAIL)|Error' $(PATTERNS_BUILD)/check.out; \
 	exit $$status
 
 clean:

@@ -8,7 +8,8 @@ hazards. Each row gives the failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. The bench runs are those of the
 verification plan. Rows R14 to R17 review the change of release 1.1,
 ``STATUS.faded``, rows R18 to R21 the clock gates and clock tree of
-release 1.2, and rows T1 to T6 the production test of release 1.2, in the
+release 1.2, rows T1 to T6 the production test of release 1.2, and rows D1
+and D2 the three-frequency level ``das_demod_f3`` of release 1.3, in the
 same way.
 
 .. list-table::
@@ -155,3 +156,14 @@ same way.
      - low
      - None. It is one ``sg13g2_buf_1`` and changes no function. Its faults are UU and listed.
      - ATPG fault list (unit "no load")
+   * - D1
+     - At F = 3 the BIST reports phase macro b at bit 2F + b, so a stuck cell in both phase macros reads ``BIST_FAIL`` 0xC0, not the 0x300 of F = 4. A netlist check or tester program written for bits 8 and 9 would pass a failing phase macro on ``das_demod_f3`` and blame history macros that the part does not have.
+     - high
+     - Bit 2F + b names phase macro b, bits 6 and 7 at F = 3, as the interface specification's general rule says. The shared RTL is not changed. The netlist BIST check takes the expected word from the level (0x300 or 0xC0), and the test specification gives the F = 3 tester procedure.
+     - netlist BIST check of ``das_demod_f3`` with the faulty model expecting 0xC0, and seen failing with 0x300 expected (``make check-faults LEVEL=das_demod_f3``)
+   * - D2
+     - The decimator took the record as (y + 2^13) >>> 14 for every D. At D = 6 a full-scale input gives y = 1,296 x 131,052 and a record of 10,366, 0.32 of full scale: one bit of the record is unused, products and magnitudes are a quarter of what a shift of 13 gives, and a threshold set for 0.63 of full scale would flag healthy positions as faded.
+     - high
+     - The record shift is a parameter of the decimator derived from F (``clog2(D^4) + 2``: 14 at D = 8, 13 at D = 6), and the specification and the model's rounding follow it. At F = 4 the synthesized netlist is release 1.2's.
+     - bench run ``test=offset +case=fullscale`` at F = 3 against the model (peak record 20,731 of the bound 20,733); ``make synth-check`` (``das_demod``'s synthesized netlist, without source locations, equal to run ``r12b``'s)
+

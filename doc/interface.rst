@@ -1,7 +1,8 @@
 Interface specification
 =======================
 
-This is what you see at the pins of ``das_demod`` and in its registers. It
+This is what you see at the pins of ``das_demod`` and ``das_demod_f3`` and
+in their registers. It
 is complete enough to verify the chip from. The datapath arithmetic behind the
 output bytes is in the chip specification (``doc/specification.rst``). It
 describes releases 1.1 and 1.2, which add ``STATUS.faded`` to release 1.0.
@@ -324,3 +325,35 @@ Every flop is on one of the four chains, which hold 1,810 flops each in
 release 1.2. In release 1.1 the flop of ``STATUS.faded`` is a spare flop
 outside the chains, so scan does not test it or the gates that drive it
 there. Clock gates pass the clock while ``scan_en`` is 1.
+
+Three-frequency level
+---------------------
+
+``das_demod_f3`` has the pins, SPI frame, resets and test mode of
+``das_demod`` and the register map above with F = 3. It differs in what
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``das_demod_f3``
+   * - ``ID``
+     - 0xDA5D0103
+   * - frequency registers
+     - ``NCO_STEP_f``, ``NCO_OFFSET_f`` and ``GAIN_f`` for f = 0 to 2. Addresses 0x0B, 0x13 and 0x1B read 0 and ignore writes
+   * - ``BIST_FAIL``
+     - bits 0 to 5: history macro of frequency f, bank b at bit 2f + b. Bits 6 and 7: phase macros 0 and 1. Bits 8 and up read 0
+   * - records
+     - start exactly 6 cycles apart, one per 6 m of fiber
+   * - latency
+     - 41 cycles from the edge that samples a position's last ADC word to the edge that launches byte 0, the same for every position and pulse (limit 47)
+   * - shortest pulse period
+     - ``START_OFFSET`` + 6 ``RANGE`` cycles. A pulse start that comes earlier is ignored and sets ``STATUS.overrun``
+   * - scan chains
+     - four chains from ``adc_data[3:0]`` to ``out_data[3:0]``, with the flop counts given in the test specification
+
+The combined magnitude is 0.30 of its value on ``das_demod`` for the same
+input (chip specification, Three-frequency level), so ``THRESHOLD`` must be
+scaled by the same factor.
+

@@ -539,3 +539,92 @@ Power grid: a VDD and VSS ring on TopMetal1 and TopMetal2 fed by the supply
 pads, TopMetal1 and TopMetal2 straps over the whole core, Metal5 straps over
 the standard cells and every macro (crossing the macro supply pins on Metal4),
 and Metal1 rails. Signals use Metal1 to Metal5.
+
+Three-frequency level
+---------------------
+
+``das_demod_f3`` is the same design at F = 3, for shorter fiber at lower
+cost. It is built from the same RTL files with the define ``DAS_DEMOD_F3``,
+which names the top ``das_demod_f3`` and sets ``NUM_FREQ`` to 3 in the top
+module, the only place where the level is set. Every other size follows from
+F as written above. The pins, pad ring, clocks, modes and constraints are
+those of ``das_demod``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``das_demod``
+     - ``das_demod_f3``
+   * - samples per position, D = 2F
+     - 8
+     - 6
+   * - fiber per position
+     - 8 m
+     - 6 m
+   * - longest range, 2,048 positions
+     - 16.4 km
+     - 12.3 km
+   * - cycles per position
+     - 8
+     - 6
+   * - shortest pulse period, in cycles
+     - ``START_OFFSET`` + 8 ``RANGE``
+     - ``START_OFFSET`` + 6 ``RANGE``
+   * - history macros
+     - 8 (f0 to f3, banks 0 and 1)
+     - 6 (f0 to f2, banks 0 and 1)
+   * - latency, last ADC sample to first output byte
+     - 43 cycles
+     - 41 cycles
+   * - ``ID``
+     - 0xDA5D0104
+     - 0xDA5D0103
+   * - ``BIST_FAIL`` bits of the phase macros
+     - 8 and 9
+     - 6 and 7
+
+The conjugate product takes two cycles a frequency, so the latency is two
+cycles shorter than at F = 4 and stays the same for every position.
+
+Record scaling
+~~~~~~~~~~~~~~
+
+The CIC gain is D^4, 1,296 at D = 6. The record shift S is derived from D
+as ``S = clog2(D^4) + 2``, 14 at D = 8 and 13 at D = 6, and the record is
+``r = (y + 2^(S-1)) >>> S``, saturated to 16 bits. A fixed shift of 14 would
+leave a full-scale input at 0.32 of the record and one bit unused. With
+S = 13 the largest mixer output (131,052) gives ``|y| <= 1,296 x 131,052``
+and a record of at most 20,733, 0.63 of full scale, so the record never
+saturates at D = 6.
+
+The magnitudes that follow, for a full-scale input on every frequency, with
+the same input on the previous pulse and unity gains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - ``das_demod``
+     - ``das_demod_f3``
+   * - record, ``|I + jQ|``
+     - 32,767
+     - 20,733
+   * - product ``a``, per frequency
+     - 4,194,048
+     - 1,679,148
+   * - combiner sum ``S``
+     - 16,776,192
+     - 5,037,444
+   * - CORDIC magnitude ``mag`` (gain 1.6468, shifted by 4)
+     - 1,726,648
+     - 518,466
+   * - quality magnitude code ``qmag``
+     - 41
+     - 37
+
+``mag`` at F = 3 is 0.30 of its value at F = 4 for the same input, so a
+``THRESHOLD`` that marks the same relative fade level is 0.30 of the value
+used on ``das_demod``. With the largest gains (255) ``S`` stays below
+2^24 at F = 3.
+

@@ -3,6 +3,7 @@
 # Six history memories in two rows of three
 set frequencies 3
 
-# Size the core from the synthesized cells until the first full pass has
-# measured them
-set core_outline {}
+# Core outline for 53% at 1.3:1 from the first full pass (run f3a): the
+# final standard cells took 1,050,732 um2 without fill and decap and the
+# macros 1,368,988 um2, so the core is 4,565,509 um2
+set core_outline {2436.22 1874.01}

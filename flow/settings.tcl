@@ -40,6 +40,8 @@ set sdc_file $project_dir/constraints/func.sdc
 # Outline plan
 set target_utilization 0.53
 set utilization_band {0.48 0.58}
+# The final layout, with the tree and repairs, must stay close to 53%
+set final_utilization_band {0.51 0.55}
 set core_aspect 1.3
 set tree_repair_growth 1.18
 

@@ -55,6 +55,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
+if {[file tail $db_file] eq "final.odb"} {
+  set utilization_band $final_utilization_band
+}
 lassign $utilization_band low high
 result [expr {$utilization >= $low && $utilization <= $high}] \
   [format "utilization %.1f%% within %.0f%% to %.0f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \

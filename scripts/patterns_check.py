@@ -253,9 +253,9 @@ def check_against_netlist(header, netlist):
 def read_netlist(path):
     """Return the ports, the scan flop names and the text of a netlist."""
     text = Path(path).read_text()
-    header = re.search(r"^module\s+das_demod\s*\(", text, re.M)
+    header = re.search(rf"^module\s+{sim.LEVEL}\s*\(", text, re.M)
     if not header:
-        raise PatternError(f"{path} holds no module das_demod")
+        raise PatternError(f"{path} holds no module {sim.LEVEL}")
     ports = {"input": [], "output": []}
     body_end = text.index(";", header.end())
     for kind, msb, lsb, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;",
@@ -1002,7 +1002,7 @@ def run_serial(args):
     text, renames = plain_names(netlist["text"])
     say(f"Renamed {len(renames)} escaped instances to plain names for the SDF")
     sdf_lines, entries, interconnects, iopaths = read_sdf(args.sdf, renames, selection)
-    sdf = work / f"das_demod_{args.corner}.sdf"
+    sdf = work / f"{sim.LEVEL}_{args.corner}.sdf"
     cells = [entry for entry in entries if entry["instance"]]
     say(f"SDF {args.sdf}: {len(cells)} cell entries, {len(interconnects)} interconnects, "
         f"{'max' if selection == 2 else 'min'} values")

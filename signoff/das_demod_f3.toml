@@ -93,7 +93,8 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches four chains from adc_data[3:0] to the scan exits, which reach out_data[3:0] only in test mode"
 
-# Release 1.2 targets: power at the workload and setup margin at the slow corner
+# Setup margin at the slow corner, as for das_demod; power at the workload
+# no higher than das_demod's goal
 [[goal]]
 figure = "power_mw"
 max = 97.0
@@ -101,6 +102,12 @@ max = 97.0
 [[goal]]
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.10
+
+# Die for 53% utilization at 1.3:1, fixed from the cells of the first full
+# pass (run f3a): 3,166 x 2,607 um
+[[goal]]
+figure = "die_area_um2"
+max = 8260000
 
 # Output pads at the board load
 [[timing.macro_pin]]
