@@ -70,16 +70,18 @@ bench:
 
 # The same with coverage and mutants, as CI runs it from RTL freeze on
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function-$(LEVEL)
 
 # Constraints and taps of the placed design, every mode and corner
 early: $(FLOW_STAGES)/5_place.odb
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_STAGES)/5_place.odb --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_STAGES)/5_place.odb --out build/signoff/early-$(LEVEL)
 
 # Continuous integration: model, the bench with coverage and mutants, the
 # flow through global placement, the early sign-off check and the floorplan
-# check
-ci: model-test cases-check atpg-bin function gplace early check-placed
+# check, for each level in turn
+ci: model-test cases-check atpg-bin
+	$(MAKE) function gplace early check-placed LEVEL=das_demod
+	$(MAKE) function gplace early check-placed LEVEL=das_demod_f3
 
 # The floorplan and scan check on the globally placed database
 check-placed: $(FLOW_STAGES)/5_place.odb

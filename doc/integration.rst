@@ -701,3 +701,73 @@ SPEF files scale its capacitance by 1.12 and 0.88 (``flow/extract.tcl``),
 the factors that the sign-off command states for those corners; resistance
 is the same in all three. The sign-off command's own corner
 parasitics are in its run folder (``parasitics/``).
+
+Three-frequency part
+--------------------
+
+``das_demod_f3`` is the cost-down part for shorter fiber. It has the pins,
+supplies, clocks, SPI frame, resets and test mode of ``das_demod``, and you
+integrate it the same way. It launches three probe frequencies and takes
+D = 6 samples per position, so what differs for the host is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``das_demod``
+     - ``das_demod_f3``
+   * - fiber per position
+     - 8 m
+     - 6 m
+   * - longest range, ``RANGE`` 2,048
+     - 16.4 km
+     - 12.3 km
+   * - records
+     - 8 cycles apart
+     - 6 cycles apart
+   * - shortest pulse period, range R and offset O
+     - O + 8R cycles
+     - O + 6R cycles
+   * - latency, last sample of a position to its first output byte
+     - 43 cycles
+     - 41 cycles
+   * - ``ID``
+     - 0xDA5D0104
+     - 0xDA5D0103
+   * - frequency registers (``NCO_STEP_f``, ``NCO_OFFSET_f``, ``GAIN_f``)
+     - f = 0 to 3
+     - f = 0 to 2; the addresses of f = 3 read 0 and ignore writes
+   * - ``BIST_FAIL``, history macro of frequency f, bank b
+     - bit 2f + b, bits 0 to 7
+     - bit 2f + b, bits 0 to 5
+   * - ``BIST_FAIL``, phase macro b
+     - bit 8 + b
+     - bit 6 + b
+   * - SRAM macros
+     - ten
+     - eight
+
+Read the ``ID`` register first and take the number of frequencies from its
+low byte, so that one host program serves both parts. A tester program for
+``das_demod_f3`` expects 0xC0 in ``BIST_FAIL`` when both phase macros fail,
+never 0x300.
+
+The record's response spans the 21 samples that end at its window's last
+sample, and its centre lies 10 samples before that sample, 1.25 positions
+before the centre of its own window. Set ``START_OFFSET`` with that delay in
+mind, as on ``das_demod``.
+
+The decimator takes its record with a shift of 13 at D = 6, so a full-scale
+input reaches 0.63 of the 16-bit record, and the combined magnitude is 0.30
+of what ``das_demod`` gives for the same input (chip specification,
+Three-frequency level). Scale ``THRESHOLD`` by 0.30 to keep the same fade
+level. The quality byte's magnitude code reads about 3.5 half-octaves
+lower, 37 at full scale where ``das_demod`` reads 41.
+
+``make views LEVEL=das_demod_f3`` writes the part's views to
+``build/das_demod_f3/flow/base/views/``, under the same file names with
+``das_demod_f3`` in place of ``das_demod``. The pinout and spare list are
+committed as ``doc/pinout_f3.csv`` and ``doc/spares_f3.csv``, and the scan
+patterns as ``atpg/das_demod_f3.patterns.gz``. The GDS top cell is
+``das_demod_f3``.
+

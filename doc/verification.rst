@@ -81,6 +81,43 @@ run named ``workload`` is the sustained peak load.
    * - ``test=offset``
      - offset-binary ADC code against two's complement
 
+The same bench serves ``das_demod_f3``. ``NUM_FREQ`` comes from a define
+(default 4, and 3 from the level's design file), and with it D, the register
+and BIST bit counts and the case folder, ``tests/cases/f3/`` at F = 3. The
+DUT is ``das_demod_f3`` when ``DAS_DEMOD_F3`` is defined. At the end of every
+run the bench reads ``ID`` and fails if its low byte is not ``NUM_FREQ``, so
+a level built with the other define fails. At F = 3 the runs are those
+above, with these differences:
+
+* ``test=workload`` runs three live frequencies and prints position cycles
+  6, latency 41 and spread 0.
+* ``test=offset +case=fullscale`` runs the ``fullscale`` case after the
+  offset test: a full-scale input on every frequency, whose peak record
+  (20,731, against the bound 20,733 that the generator checks) is compared
+  through every output byte with the model (review row D2). A record shift
+  of 14 in the model made the bench fail on quality bytes.
+* The ``fade`` run's pulses span 22 positions instead of 16, so that a
+  write frame started after a pulse start still reaches its last record at
+  D = 6.
+* ``r4`` uses 213 positions (1,280 / D) so that pulse 2's writes do not
+  overlap pulse 3.
+
+The generator scales each frequency's amplitude by 4/F, so the summed input
+keeps its level. The ``faded`` case at F = 3 keeps the F = 4 threshold of
+20,000, so 110 of its 192 records with history fade (46 at F = 4). The angle
+error against an ideal demodulator is larger at D = 6, about 15 units with
+the 10 MHz tone alone against 5 at F = 4, because the shorter filter passes
+more of the mixing image. Both are properties of the design, which the model
+follows exactly. The BIST run sees only ``BIST_FAIL`` 0 on RTL, since no
+macro can be made to fail from the pins. The bit positions at F = 3 are
+checked by the netlist BIST check with a faulty model.
+
+Run ``signoff run signoff/das_demod_f3.toml --only
+lock,design,bench,coverage,mutants``: all five passed, with 100% of lines and
+99.25% of branches, and 29 of 30 mutants caught over all modules and 17 of
+20 in control logic. The uncovered branches and the surviving mutants are
+the same as at F = 4.
+
 Mutants
 -------
 
