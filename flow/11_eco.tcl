@@ -159,6 +159,62 @@ for {set round 0} {$round < 4} {incr round} {
   }
   puts "Slow nets buffered, round $round: $buffered"
 
+  # Give register clock pins over 150 ps of slew at the slow corner a buffer
+  # beside them, one for the pins of a net within 200 um of each other. The
+  # tree builder hangs sinks far from every cluster, such as output registers
+  # next to their pads, straight on an H-tree branch: on run f3r four output
+  # registers of das_demod_f3 sat 1,000 to 1,400 um from their driver at
+  # 220 ps (slow) and 199 ps (typical), over sign-off's 150 ps. Release 1.2's
+  # worst is 137 ps, so there the step adds nothing.
+  set clock_slew_limit 0.15
+  set slow_clock_pins [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    if {[get_property $pin slew_max] > $clock_slew_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend slow_clock_pins [[$iterm getNet] getName] $iterm
+    }
+  }
+  set clock_buffers 0
+  dict for {net_name iterms} $slow_clock_pins {
+    set groups {}
+    foreach iterm $iterms {
+      lassign [iterm_centre $iterm] x y
+      set joined -1
+      for {set index 0} {$index < [llength $groups] && $joined < 0} {incr index} {
+        foreach member [lindex $groups $index] {
+          lassign [iterm_centre $member] member_x member_y
+          if {abs($x - $member_x) + abs($y - $member_y) < 200 * $dbu} {
+            set joined $index
+            break
+          }
+        }
+      }
+      if {$joined < 0} {
+        lappend groups [list $iterm]
+      } else {
+        lset groups $joined [concat [lindex $groups $joined] [list $iterm]]
+      }
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $group {
+        lassign [iterm_centre $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set x [expr {$sum_x / double([llength $group]) / $dbu}]
+      set y [expr {$sum_y / double([llength $group]) / $dbu}]
+      puts [format "Slow clock pins, round %d: %d on %s, worst %.0f ps, buffer at %.1f %.1f um" $round \
+        [llength $group] $net_name [expr {1e3 * [tcl::mathfunc::max {*}[lmap iterm $group {get_property [sta_pin $iterm] slew_max}]]}] $x $y]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap iterm $group {sta_pin $iterm}] -location [list $x $y] \
+        -buffer_name clkslew_${round}_$clock_buffers -net_name clknet_slew_${round}_$clock_buffers
+      [[lindex $group 0] getNet] setSigType CLOCK
+      incr clock_buffers
+    }
+  }
+  puts "Slow clock pins buffered, round $round: $clock_buffers"
+
   # Clock a flop that sizing left short of setup later, by a buffer at its
   # clock pin, where the paths that it launches have 0.3 ns to give and its
   # clock insertion stays 0.15 ns inside the limit. On run close2 sizing
