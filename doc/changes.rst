@@ -98,3 +98,43 @@ patterns after the sign-off command (``make patterns-check``).
      - chain test of 1,835 cycles, then 1,368 patterns (two of them reset patterns)
    * - scan time per die at 25 MHz
      - 99.2 ms
+
+Release 1.3
+-----------
+
+Release 1.3 adds a second part, ``das_demod_f3``, the same chip at three
+probe frequencies for shorter fiber (chip specification, Three-frequency
+level). It is built from the RTL of ``das_demod`` with the define
+``DAS_DEMOD_F3``, in a die of 3,166 by 2,607 um with the same 55 pads in the
+same order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - decimator record shift
+     - 14 for every D
+     - derived from F: 14 at D = 8, 13 at D = 6 (review row D2)
+   * - ``das_demod``
+     - 
+     - release 1.2's function; its synthesized netlist, without source locations, is release 1.2's (``make synth-check``)
+   * - ``das_demod_f3``
+     - 
+     - new: D = 6, 2,048 positions of 6 m, latency 41 cycles, ``ID`` 0xDA5D0103, eight SRAM macros, ``BIST_FAIL`` bits 6 and 7 for the phase macros
+   * - build
+     - one level
+     - ``LEVEL=das_demod`` or ``LEVEL=das_demod_f3``, each in its own build folder; ``make signoff`` builds both
+   * - routed ECO
+     - 
+     - buffers register clock pins over 150 ps of slew at the slow corner, which adds nothing on ``das_demod``
+
+At F = 4 the shift is 14 as before, and the synthesized netlist of
+``das_demod`` at release 1.3 equals run ``r12b``'s but for its source
+locations. ``das_demod``'s layout, views and patterns are those of release
+1.2. Its flow at release 1.3 was not run again from a clean checkout: the
+flow changes of release 1.3 (macro rows by level, the outline setting, the
+clock pin step of the routed ECO) are meant to leave it unchanged, and the
+clock pin step's condition (150 ps) lies above release 1.2's worst clock
+pin slew (137 ps at the slow corner), but a rebuild has not shown it.

@@ -590,3 +590,84 @@ What the test does not cover
 - The SRAM arrays beyond March C- (see above), and the 9,485 wrapper faults
   that are ATPG untestable.
 - The 6,656 faults of the spare cells, which are not connected.
+
+Three-frequency part
+--------------------
+
+``das_demod_f3`` has the test mode pins, tester cycle, pattern file format,
+fault model, classes and rules of ``das_demod``, and the procedures above
+apply with the figures below. Its patterns are ``atpg/das_demod_f3.patterns.gz``,
+made by ``make atpg LEVEL=das_demod_f3`` on the final netlist of run
+``f3r`` (sha256 93c84d58...8821c7), and ``make patterns-check
+LEVEL=das_demod_f3`` grades and simulates them as for ``das_demod``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``das_demod``
+     - ``das_demod_f3``
+   * - scan flops, chains of
+     - 7,240; 1,810 each
+     - 5,985; 1,497, 1,496, 1,496 and 1,496
+   * - chain test
+     - 1 reset and 1,834 shift cycles
+     - 1 reset and 1,521 shift cycles
+   * - stuck-at patterns
+     - 1,368 (2 reset, 1,366 capture)
+     - 1,229 (2 reset, 1,227 capture)
+   * - uncollapsed faults (collapsed)
+     - 540,706 (360,339)
+     - 459,146 (305,118)
+   * - DT, DT-chain, PT, AU, TI, UU, RE, ND
+     - 450,167, 73,307, 28, 10,390, 6, 6,660, 0, 148
+     - 384,231, 60,246, 30, 9,078, 6, 5,408, 0, 147
+   * - test coverage, uncollapsed (collapsed)
+     - 98.02% (97.87%)
+     - 97.96% (97.86%)
+   * - fault coverage, uncollapsed
+     - 96.81%
+     - 96.81%
+   * - SRAM wrappers, test coverage
+     - 46.71%
+     - 45.91%
+   * - ``BIST_FAIL`` with both phase macros failing
+     - 0x300
+     - 0xC0
+   * - ``ID`` read in the BIST procedure
+     - 00 5A DA 5D 01 04
+     - 00 5A DA 5D 01 03
+
+The units other than the SRAM wrappers and the clock, reset and test logic
+reach 99.45% to 100% (coverage report of run ``f3r``). The engine took
+350 s on eight threads.
+
+The BIST procedure is the one above. BIST runs over the eight macros in the
+same 10,244 busy cycles. ``BIST_FAIL`` bits 0 to 5 name the history macros
+(bit 2f + b) and bits 6 and 7 the phase macros, so a tester program for
+``das_demod_f3`` must read 0x000000C0, not 0x300, when both phase macros
+fail. The netlist BIST check of this level expects ``STATUS`` 0xC and
+``BIST_FAIL`` 0xC0 with the faulty model, and fails when 0x300 is expected
+(``make check-faults LEVEL=das_demod_f3``). The arrays hold 327,680 bits,
+six macros of 1,024 x 32 and two of 1,024 x 64, with the March C- coverage
+given above for each array.
+
+.. list-table:: Tester time of ``das_demod_f3``
+   :header-rows: 1
+
+   * - step
+     - cycles
+     - time
+   * - chain test at 25 MHz
+     - 1,522
+     - 0.06 ms
+   * - 1,229 patterns at 25 MHz, 1,498 cycles each, and the last unload
+     - 1,842,539
+     - 73.70 ms
+   * - BIST procedure
+     - 
+     - 0.11 ms
+   * - total on the chip's pins
+     - 
+     - 73.87 ms
+

@@ -11,6 +11,12 @@ bytes per position: the unwrapped phase and a quality byte. Ten SRAM macros
 hold the previous pulse's samples and the phase accumulators, and a 55-pad ring
 surrounds the core.
 
+`das_demod_f3` is the same chip at three frequencies, for shorter fiber at
+lower cost: D = 6 samples per position (6 m), up to 2,048 positions
+(12.3 km), eight SRAM macros, the same pinout in a die of 3,166 by 2,607 um.
+It is built from the same RTL files with the define `DAS_DEMOD_F3`
+(`make ... LEVEL=das_demod_f3`).
+
 ![Routed chip, run r12b](runs/routed.png)
 
 Routed chip of release 1.2 (run `r12b`): history macros in the north and
@@ -19,6 +25,22 @@ with the channelizer next to the ADC pads in the west and the unwrap and
 framer between the phase macros next to the output pads in the east.
 
 ## Status
+
+Release 1.3 adds the level `das_demod_f3` (`doc/changes.rst`). Its state at
+this commit, with the figures of the runs in `runs/das_demod_f3.rst`:
+
+* `das_demod_f3` was built from a fresh clone (run `f3r`, outline fixed
+  from the first full pass `f3a`) and its routed ECO was run again after a
+  clock slew fix (commit 2f1296f). Its sign-off run on that build is the
+  one recorded in `runs/release_1_3.rst`, which says whether it passed.
+  Until it does, `das_demod_f3` is not signed off.
+* `das_demod` is release 1.2's design. Its synthesized netlist at the head
+  equals release 1.2's but for source-location attributes (`make
+  synth-check`); its flow at the head was not rebuilt from a clean checkout
+  in release 1.3.
+* Release 1.2's test views were built again by `make signoff` in a fresh
+  clone of 2673947 (run `r12t`), whose netlist came out with the checksum
+  that the committed patterns carry; `runs/atpg.rst` gives its verdicts.
 
 Release 1.2 is signed off. It has release 1.1's function, pinout and die,
 built again on all layers, with clock gates on the registers after the
