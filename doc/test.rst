@@ -598,7 +598,7 @@ Three-frequency part
 fault model, classes and rules of ``das_demod``, and the procedures above
 apply with the figures below. Its patterns are ``atpg/das_demod_f3.patterns.gz``,
 made by ``make atpg LEVEL=das_demod_f3`` on the final netlist of run
-``f3r`` (sha256 93c84d58...8821c7), and ``make patterns-check
+``f3e`` (sha256 e8b7ffb7...87d1ee), and ``make patterns-check
 LEVEL=das_demod_f3`` grades and simulates them as for ``das_demod``.
 
 .. list-table::
@@ -618,10 +618,10 @@ LEVEL=das_demod_f3`` grades and simulates them as for ``das_demod``.
      - 1,229 (2 reset, 1,227 capture)
    * - uncollapsed faults (collapsed)
      - 540,706 (360,339)
-     - 459,146 (305,118)
+     - 459,158 (305,120)
    * - DT, DT-chain, PT, AU, TI, UU, RE, ND
      - 450,167, 73,307, 28, 10,390, 6, 6,660, 0, 148
-     - 384,231, 60,246, 30, 9,078, 6, 5,408, 0, 147
+     - 384,231, 60,258, 30, 9,078, 6, 5,408, 0, 147
    * - test coverage, uncollapsed (collapsed)
      - 98.02% (97.87%)
      - 97.96% (97.86%)
@@ -630,7 +630,7 @@ LEVEL=das_demod_f3`` grades and simulates them as for ``das_demod``.
      - 96.81%
    * - SRAM wrappers, test coverage
      - 46.71%
-     - 45.91%
+     - 45.93%
    * - ``BIST_FAIL`` with both phase macros failing
      - 0x300
      - 0xC0
@@ -639,8 +639,8 @@ LEVEL=das_demod_f3`` grades and simulates them as for ``das_demod``.
      - 00 5A DA 5D 01 03
 
 The units other than the SRAM wrappers and the clock, reset and test logic
-reach 99.45% to 100% (coverage report of run ``f3r``). The engine took
-350 s on eight threads.
+reach 99.45% to 100% (coverage report of run ``f3e``). The engine took
+245 s on eight threads.
 
 The BIST procedure is the one above. BIST runs over the eight macros in the
 same 10,244 busy cycles. ``BIST_FAIL`` bits 0 to 5 name the history macros

@@ -119,8 +119,8 @@ Fix: the routed ECO now gives register clock pins with more than 150 ps of
 slew at the slow corner a ``sg13g2_buf_8`` beside them, one for the pins of
 a net within 200 um of each other (commit 2f1296f). Release 1.2's worst
 clock pin is 137 ps at the slow corner, so the step adds nothing there.
-``f3r``'s database was taken on from ``11_eco`` with it (``make views``,
-28 minutes)::
+Run ``f3e`` took ``f3r``'s database on from ``11_eco`` with it (``make
+views`` in the same clone after pulling 2f1296f, 28 minutes)::
 
    Slow clock pins, round 0: 1 on clknet_6_46__leaf_core_out_clk_regs, worst 154 ps, buffer at 2340.4 1264.7 um
    Slow clock pins, round 0: 4 on net15222, worst 243 ps, buffer at 2788.4 648.3 um

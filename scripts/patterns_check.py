@@ -378,9 +378,11 @@ def serial_cycles(header, flush, patterns):
     """Cycles of the serial run: reset, flush, then each pattern shifted in and out."""
     cycles = Cycles(header)
     chains = header["chains"]
-    length = chains[0]["length"]
-    if any(chain["length"] != length for chain in chains):
-        raise PatternError("a serial run needs chains of equal length")
+
+    # Shift for the longest chain. A shorter chain takes 0 in its first
+    # cycles, whose bits fall off its end, and its unload ends after its
+    # own length.
+    length = max(chain["length"] for chain in chains)
 
     # Reset cycle and chain flush
     pins = shift_pins(header, flush["pi"], rst_n="0")
@@ -400,14 +402,16 @@ def serial_cycles(header, flush, patterns):
     pulse = True
     for pattern in patterns + [None] if patterns else []:
         for shift in range(1, length + 1):
-            place = length - shift
             pins = shift_pins(header, (pattern or previous)["pi"])
             strobes = {}
             for index, chain in enumerate(chains):
-                cell = chain["cells"][place]
-                pins[chain["scan_in"]] = chain_bit(pattern["load"][index][place], cell[1]) if pattern else "0"
-                if previous:
-                    strobes[chain["scan_out"]] = chain_bit(previous["unload"][index][place], cell[2])
+                place = length - shift
+                pins[chain["scan_in"]] = "0"
+                if pattern and place < chain["length"]:
+                    pins[chain["scan_in"]] = chain_bit(pattern["load"][index][place], chain["cells"][place][1])
+                place = chain["length"] - shift
+                if previous and place >= 0:
+                    strobes[chain["scan_out"]] = chain_bit(previous["unload"][index][place], chain["cells"][place][2])
             what = f"pattern {pattern['number']} load" if pattern else "final"
             if previous:
                 what += f", pattern {previous['number']} unload"
@@ -825,7 +829,7 @@ def sram_model(work, read_delay):
 
 def compile_bench(name, sources, work, flags):
     output = Path(work) / f"{name}.vvp"
-    command = ["iverilog", "-g2012", "-o", str(output), "-s", "atpg_tb", f"-I{work}"]
+    command = ["iverilog", "-g2012", "-o", str(output), "-s", "atpg_tb", f"-I{work}", f"-I{sim.BENCH_INCLUDE}"]
     command += [f"-D{define}" for define in sim.DEFINES] + flags + [str(source) for source in sources]
     say(f"Compiling {name} ({len(sources)} files)")
     start = time.time()
