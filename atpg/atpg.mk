@@ -88,3 +88,56 @@ patterns-check:
 	test -f $(ATPG_BUILD)/patterns.txt && $(MAKE) patterns-sims PATTERNS_FILE=$(ATPG_BUILD)/patterns.txt \
 	  PATTERNS_NETLIST=$(ATPG_NETLIST) || status=1; \
 	exit $$status
+
+# Sampled faults of the grade simulated in Icarus on the netlist: DT faults
+# on the pattern that detects them, DT-chain faults on the chain test, ND
+# and AU faults on the patterns (every one unless a count is given)
+FAULT_SAMPLE_NETLIST ?= $(ATPG_NETLIST)
+FAULT_SAMPLE_PATTERNS ?= $(ATPG_BUILD)/patterns.txt
+FAULT_SAMPLE_FAULTS ?= $(ATPG_BUILD)/grade/faults.txt
+FAULT_SAMPLE_WORK ?= $(ATPG_BUILD)/sample
+FAULT_SAMPLE_SEED ?= 1
+FAULT_SAMPLE_DT ?= 200
+FAULT_SAMPLE_CHAIN ?= 100
+FAULT_SAMPLE_ND ?= 25
+FAULT_SAMPLE_AU ?= 25
+FAULT_SAMPLE_AU_ND_PATTERNS ?= 0
+# SRAM read data: unknown, as the grade takes it, or kit for the kit's models
+FAULT_SAMPLE_SRAM ?= unknown
+FAULT_SAMPLE_JOBS ?= 4
+
+.PHONY: atpg-sample atpg-sample-sims atpg-sample-fault
+
+fault_sample = $(PYTHON) scripts/fault_sample.py --netlist $(FAULT_SAMPLE_NETLIST) \
+  --patterns $(FAULT_SAMPLE_PATTERNS) --seed $(FAULT_SAMPLE_SEED) --sram $(FAULT_SAMPLE_SRAM) --jobs $(FAULT_SAMPLE_JOBS)
+
+# Grade the patterns, then simulate the sample
+atpg-sample: atpg-grade
+	$(MAKE) atpg-sample-sims
+
+atpg-sample-sims:
+	@mkdir -p $(FAULT_SAMPLE_WORK)
+	set -o pipefail; $(fault_sample) --faults $(FAULT_SAMPLE_FAULTS) --work $(FAULT_SAMPLE_WORK) \
+	  --dt $(FAULT_SAMPLE_DT) --chain $(FAULT_SAMPLE_CHAIN) --nd $(FAULT_SAMPLE_ND) --au $(FAULT_SAMPLE_AU) \
+	  --au-nd-patterns $(FAULT_SAMPLE_AU_ND_PATTERNS) 2>&1 | tee $(FAULT_SAMPLE_WORK)/sample.out
+
+# Two faults given the wrong class must each make the check fail: a spare
+# cell's unused fault (UU) given as DT on pattern 2, next to four real DT
+# faults, and a fault that pattern 2 detects given as AU
+FAULT_SAMPLE_BAD := $(FAULT_SAMPLE_WORK)_fault
+
+atpg-sample-fault:
+	@test -f $(FAULT_SAMPLE_FAULTS) || (echo "No fault list $(FAULT_SAMPLE_FAULTS): run make atpg-grade first"; exit 1)
+	@mkdir -p $(FAULT_SAMPLE_BAD)
+	awk '/^#/ { print; next } \
+	  !spare && $$1 == "UU" && $$5 == "\"spares\"" && $$4 == 1 { $$1 = "DT"; $$7 = 2; print; spare = 1; next } \
+	  !moved && /^DT .* (rep|eq) 2 -$$/ { sub(/^DT /, "AU "); sub(/ 2 -$$/, " -1 -"); print; moved = 1; next } \
+	  $$1 == "DT" && real < 4 { print; real++ }' $(FAULT_SAMPLE_FAULTS) > $(FAULT_SAMPLE_BAD)/faults.txt
+	@grep -E '^(DT spare_|AU )' $(FAULT_SAMPLE_BAD)/faults.txt
+	$(fault_sample) --faults $(FAULT_SAMPLE_BAD)/faults.txt --work $(FAULT_SAMPLE_BAD) \
+	  --dt 5 --chain 0 --nd 0 --au 1 --au-nd-patterns 3 > $(FAULT_SAMPLE_BAD)/sample.out 2>&1 || true
+	@tail -1 $(FAULT_SAMPLE_BAD)/sample.out
+	@grep -q '^FAULT SAMPLE FAIL' $(FAULT_SAMPLE_BAD)/sample.out
+	@grep -q '^  DT spare_.*: not detected' $(FAULT_SAMPLE_BAD)/sample.out
+	@grep -q '^  AU .*: detected' $(FAULT_SAMPLE_BAD)/sample.out
+	@echo "atpg-sample-fault PASS: the check failed on the spare cell's fault given as DT and on a detected fault given as AU"

@@ -166,4 +166,9 @@ same way.
      - high
      - The record shift is a parameter of the decimator derived from F (``clog2(D^4) + 2``: 14 at D = 8, 13 at D = 6), and the specification and the model's rounding follow it. At F = 4 the synthesized netlist is release 1.2's.
      - bench run ``test=offset +case=fullscale`` at F = 3 against the model (peak record 20,731 of the bound 20,733); ``make synth-check`` (``das_demod``'s synthesized netlist, without source locations, equal to run ``r12b``'s)
+   * - T7
+     - A fault that the patterns possibly detect in the engine's own simulation and that SAT then proves untestable, or finds to need a known SRAM output, is written as AU, because the SAT step overwrites the grade's flag. On ``das_demod`` 683 such faults would read PT (PT 711, AU 9,707) instead of AU.
+     - low
+     - None yet. The test coverage is the same either way, since PT and AU both count against it. The fix keeps the flag (PT) and is listed as open.
+     - fault sample run ``s1`` and the engine's own fault simulation (``runs/atpg.rst``)
 

@@ -77,6 +77,158 @@ same pattern file line for line, all but the command comment.
 
 ``make atpg`` has a time limit of 30 minutes, about five times run ``a3``.
 
+Release 1.3 added these runs. Run ``r12t`` is ``make signoff
+SIGNOFF_ARGS=--record FLOW_THREADS=8`` in a fresh clone of 2673947, the
+head of release 1.2's test views with the locked limits of release 1.3
+copied in; its ``make patterns-check`` is the grade ``g4`` and the pattern
+simulations below. The ``das_demod_f3`` runs used the same settings on that
+level's netlists (``make atpg LEVEL=das_demod_f3``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+     - time
+   * - ``g4``
+     - run ``r12t``: the netlist rebuilt from the clean clone, whose sha256 equalled the committed file's (6332df4e...03cd5), so the committed patterns were graded, not made again
+     - no expected value differs; test coverage 98.02%, ``COVERAGE CHECK PASS``
+     - 585 s in the engine, beside other runs
+   * - ``a5``
+     - ``das_demod_f3``, run ``f3a``'s netlist (first pass, four threads)
+     - 97.90%
+     - 350 s
+   * - ``a6``
+     - ``das_demod_f3``, run ``f3r``'s netlist before the clock slew ECO
+     - 1,229 patterns, 97.96%; not kept, since the ECO changed the netlist
+     - 350 s
+   * - ``a7``
+     - ``das_demod_f3``, run ``f3e``'s final netlist (sha256 e8b7ffb7...87d1ee)
+     - 1,229 patterns, 97.96%, committed as ``atpg/das_demod_f3.patterns.gz``; graded again with no expected value differing
+     - 245 s
+
+Sign-off of release 1.2's test views (run ``r12t``)
+---------------------------------------------------
+
+Run ``r12t`` is the first ``make signoff`` from a clean checkout with
+``make patterns-check`` in it: a fresh clone of 2673947 beside the locked
+files, ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8``, started at
+15:41 and ended at 20:44 (exit status 1, below). It built the chip to GDS
+and views in 76 minutes.
+
+* The netlist came out with sha256 6332df4e...03cd5, the checksum that
+  ``atpg/das_demod.patterns.gz`` carries, so ``make patterns-check`` graded
+  and simulated the committed patterns and made none.
+* Grade ``g4``: 0 of 1,368 patterns' expected values differ from the
+  engine's, test coverage 98.02%, ``COVERAGE CHECK PASS``.
+* ``PATTERNS PARALLEL PASS``: 1,368 patterns, 2,737 cycles, 9,641,856 flop
+  and 16,392 output compares, 0 mismatches, 0 load errors, 318 s.
+* ``PATTERNS SERIAL SLOW PASS`` and ``PATTERNS SERIAL FAST PASS``: chain
+  test and 16 patterns, 32,621 cycles and 120,880 output compares each, 0
+  mismatches; SDF cells 81,800 matched and 10 unmatched (the ten SRAM
+  macros, excepted), interconnects 190,963 matched and 0 unmatched;
+  10,144 s (slow, 302 ms a cycle) and 9,916 s (fast, 295 ms a cycle).
+  These runs used the committed script of release 1.2's record.
+* The own checks passed: scan shift, BIST on the netlist, four-state
+  reset, the floorplan check, clock insertion (2.739 ns ``adc_clk``),
+  decap (5.45%) and spares (142.2 um), TM2.bR.
+
+The sign-off command inside the run was killed by the kernel's
+out-of-memory killer after its ``rtl`` check (12.6 GB resident, with a
+second sign-off run and a detailed route beside it), so ``make signoff``
+ended with status 1. It was run again on the same build, alone among the
+sign-off runs, as ``signoff run signoff/das_demod.toml --record -D
+variant=base`` (85 minutes), and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        63 of 63 items passed, 235 s
+   PASS  lvs          25 of 25 items passed, 1717 s
+   PASS  drc          3 of 3 items passed, 5123 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS das_demod: 30 passed; not applicable: frozen, levels, faults, record
+
+The 16 figures it wrote were those of ``runs/signoff.csv`` to the digit, so
+the file did not change. The clock insertion check was run again with that
+run's parasitics and gave the same figures.
+
+Independent fault sample (runs ``s1`` and ``s2``)
+-------------------------------------------------
+
+``make atpg-sample`` checks the engine's classes with another simulator. It
+draws a seeded sample (seed 1) from the graded fault list, gives each
+sampled cell pin a wire of its own in a copy of the final netlist, and
+forces the stuck value on it in Icarus with the kit's cell models, all
+faults in one compiled bench selected by ``+fault=N``. A DT fault runs only
+on the pattern that the grade names as its first detecting one, a DT-chain
+fault on the chain test through the pads, an AU or ND fault on the
+patterns. Detected means an output or flop value opposite to a known
+expected one. SRAM read data are unknown, as the engine takes them. The
+check fails on any DT or DT-chain fault not detected, any AU fault
+detected, any failed fault-free run, load error, time-out or unread line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, patterns
+     - DT
+     - DT-chain
+     - AU
+     - ND detected
+     - time (four simulations side by side)
+   * - ``s1``
+     - ``das_demod``, the committed patterns on ``r12b``'s netlist; AU and ND on all 1,368 patterns
+     - 200 of 200 detected
+     - 100 of 100
+     - 25 of 25 not detected (one possibly)
+     - 0 of 25
+     - 113.6 min
+   * - ``s2``
+     - ``das_demod_f3``, run ``a7``'s patterns on ``f3e``'s netlist; AU and ND on the first 300 of 1,229 patterns, to fit the session beside the sign-off runs
+     - 200 of 200
+     - 100 of 100
+     - 25 of 25 not detected (one possibly)
+     - 0 of 25
+     - 43.3 min
+
+Both ended ``FAULT SAMPLE PASS``. With 200 of 200 DT faults confirmed, the
+one-sided 95% upper bound on the rate of DT faults that Icarus would not
+detect is 1 - 0.05^(1/200) = 1.49%: at least 443,474 of ``das_demod``'s
+450,167 DT faults and 378,518 of ``das_demod_f3``'s 384,231 are detected at
+95% confidence. The possibly detected AU faults (``place16849/A`` stuck at
+1 on ``das_demod``, ``_227068_/A`` stuck at 1 on ``das_demod_f3``) need a
+known SRAM output and give only unknown values against known ones.
+
+``make atpg-sample-fault`` (25 s) presents a spare cell's UU fault
+(``spare_100_flop/D`` stuck at 1) as DT on pattern 2 and a fault that
+pattern 2 detects (``_132199_/A`` stuck at 1) as AU, and passes only if the
+check fails on both; it did: ``FAULT SAMPLE FAIL``, the spare fault not
+detected and the AU fault detected with 19 opposite values.
+
+With the kit's SRAM models in place of unknown read data, ``place16849/A``
+stuck at 1 was detected (332 opposite values on ``g_iq[1]``'s ``dout[24..31]``
+from pattern 53). The values came from data that earlier parallel loads had
+written into the models, whereas on a tester the macros are clocked on
+every shift cycle and their contents differ, so the sample runs with
+unknown read data. The engine's own fault simulation gives that fault 676
+possibly detecting patterns and no detecting one, which matches.
+
+The sample also showed that the engine overwrites a "possibly detected"
+cause with AU: 683 uncollapsed AU faults of ``das_demod`` (470 needing a
+known SRAM output, 213 SAT-proven untestable) are possibly detected by the
+patterns in the engine's own simulation, and would be PT (PT 711 and AU
+9,707) if the flag were kept (``sat.cpp`` sets AU after ``grade.cpp``
+records the flag). The coverage does not change, since PT and AU both count
+against it. It is not fixed (review row T7).
+
+Weaknesses of the sample: the DT faults use only the first detecting
+pattern, mostly patterns 2 to 6 (53 distinct patterns on ``das_demod``);
+parallel mode loads the flops by force, so DT faults are not checked
+through the shift; the chain runs have no delays; the AU sample holds few
+faults that need an SRAM output (5 of 25) and no PT faults are sampled.
+
 Run ``a3``: the engine's lines
 ------------------------------
 

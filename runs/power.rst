@@ -178,6 +178,92 @@ The output pads, 24.3 mW in both releases, drive the board's 10 pF at
 and ``out_frame``, and are set by the interface. The channelizer's mixers,
 CIC integrators and NCOs take a new sample every cycle and are not gated.
 
+Three-frequency part
+--------------------
+
+``das_demod_f3`` at its workload (three live frequencies, full-scale input,
+range 2,048, records every 6 cycles), by the same method, from run
+``f3e``'s sign-off, beside ``das_demod``'s run ``r12b``:
+
+.. list-table:: Power by unit (mW)
+   :header-rows: 1
+
+   * - unit
+     - ``das_demod`` (``r12b``)
+     - ``das_demod_f3`` (``f3e``)
+   * - total
+     - 84.9
+     - 79.6
+   * - pads
+     - 24.34
+     - 28.02
+   * - channelizer
+     - 30.23
+     - 23.52
+   * - clock tree
+     - 15.72
+     - 12.75
+   * - history SRAMs
+     - 5.42
+     - 5.02
+   * - phase SRAMs
+     - 2.74
+     - 3.40
+   * - conjugate product
+     - 3.24
+     - 3.14
+   * - CORDIC
+     - 1.24
+     - 1.62
+   * - combiner
+     - 0.95
+     - 0.92
+   * - unwrap
+     - 0.27
+     - 0.36
+   * - framer
+     - 0.23
+     - 0.32
+   * - BIST
+     - 0.27
+     - 0.25
+   * - SPI and registers
+     - 0.07
+     - 0.08
+
+.. list-table:: Largest cell types of ``das_demod_f3`` (mW)
+   :header-rows: 1
+
+   * - cell
+     - instances
+     - power
+   * - ``sg13g2_IOPadOut16mA``
+     - 12
+     - 27.95
+   * - ``sg13g2_sdfrbpq_1``
+     - 5,982
+     - 18.21
+   * - ``sg13g2_buf_16``
+     - 1,096
+     - 7.10
+   * - ``sg13g2_buf_8``
+     - 549
+     - 4.28
+   * - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - 6
+     - 4.21
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 2
+     - 2.88
+   * - ``sg13g2_nand2_1``
+     - 10,869
+     - 1.90
+
+The channelizer, the flops and the clock tree shrink with the fourth
+frequency. The output pads and the memories per position take more: a
+record leaves every 6 cycles instead of 8, so ``out_data`` toggles a third
+more often, and each history and phase macro is accessed once a position.
+
 Own estimate at the tree stage
 ------------------------------
 
