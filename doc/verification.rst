@@ -112,11 +112,13 @@ follows exactly. The BIST run sees only ``BIST_FAIL`` 0 on RTL, since no
 macro can be made to fail from the pins. The bit positions at F = 3 are
 checked by the netlist BIST check with a faulty model.
 
-Run ``signoff run signoff/das_demod_f3.toml --only
-lock,design,bench,coverage,mutants``: all five passed, with 100% of lines and
-99.25% of branches, and 29 of 30 mutants caught over all modules and 17 of
-20 in control logic. The uncovered branches and the surviving mutants are
-the same as at F = 4.
+Under the sign-off command at F = 3 (run ``f3e``), bench, coverage and
+mutants passed. The survivors it named are ``pulse_copy_prev`` stuck at 0,
+``write_event`` stuck at 1 in the read-back copies and the ``rec_pos``
+increment's constant, which the table below explains for F = 4 and which
+hold at F = 3 for the same reasons. The uncovered branches are the same
+five as at F = 4, among them the decimator's saturation arm, which neither
+level can reach.
 
 Mutants
 -------
@@ -231,8 +233,11 @@ specification).
      - the chain test and the first 16 patterns shifted through the pads at 25 MHz with the SDF of the final database at the corner, written in an OpenROAD session with that corner alone; counts matched and unmatched SDF entries and fails on an unmatched cell entry but the SRAM macros'
      - the fast SDF with one flop's clock delayed past the hold of its scan data path (12 mismatches in the chain test)
    * - BIST on the final netlist (``BIST NETLIST``)
-     - the tester procedure of the test specification, with the kit's SRAM models and with a stuck cell in both phase macros; counts the cycles that the controller is busy
-     - busy cycles expected one fewer (10,243)
+     - the tester procedure of the test specification, with the kit's SRAM models and with a stuck cell in both phase macros; counts the cycles that the controller is busy; expects the faulty model's ``BIST_FAIL`` of the level (0x300 or 0xC0)
+     - busy cycles expected one fewer (10,243); the other level's ``BIST_FAIL`` word expected (0xC0 on ``das_demod``, 0x300 on ``das_demod_f3``)
+   * - fault sample (``FAULT SAMPLE``, ``make atpg-sample``)
+     - Icarus fault simulation of a seeded sample of the graded faults with each stuck value forced on its own cell pin: 200 DT faults on their detecting pattern, 100 DT-chain faults on the chain test, 25 AU and 25 ND faults on the patterns; fails on a DT or DT-chain fault not detected or an AU fault detected
+     - a spare cell's UU fault given as DT and a detected fault given as AU (``make atpg-sample-fault``)
 
 ``make patterns-faults`` runs the three bad inputs of the pattern
 simulations and ``make atpg-grade-fault`` the two of the grade. On release

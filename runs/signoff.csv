@@ -31,3 +31,19 @@ das_demod_1_1,setup_slack_ns,0.113039
 das_demod_1_1,synth_cells,145926
 das_demod_1_1,timed_endpoints,74195
 das_demod_1_1,wire_length_um,3.26947e+06
+das_demod_f3,bench_latency_cycles,41
+das_demod_f3,bench_latency_spread_cycles,0
+das_demod_f3,bench_position_cycles,6
+das_demod_f3,cell_area_um2,1.0502e+06
+das_demod_f3,core_area_um2,4.56721e+06
+das_demod_f3,die_area_um2,8.25376e+06
+das_demod_f3,excepted_endpoints,1020
+das_demod_f3,exceptions,25
+das_demod_f3,hold_slack_ns,0.05356
+das_demod_f3,max_delays_ns,14
+das_demod_f3,period_ns,10
+das_demod_f3,power_mw,79.6364
+das_demod_f3,setup_slack_ns,0.204317
+das_demod_f3,synth_cells,120383
+das_demod_f3,timed_endpoints,61462
+das_demod_f3,wire_length_um,2.76453e+06
