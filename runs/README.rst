@@ -339,6 +339,46 @@ detailed placement, standard cells and macros.
      - 0
      - 0 counted
      - 2,893,533
+   * - r12t
+     - 2673947 (release 1.2's test views)
+     - ``make signoff SIGNOFF_ARGS=--record FLOW_THREADS=8`` in a fresh clone; the sign-off command, killed for memory, run again on the build
+     - SIGNOFF PASS, 30 checks, lock compared; own checks and pattern checks passed
+     - +0.177 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - 0 counted
+     - 2,893,533
+   * - f3a
+     - 000d9a0 (``das_demod_f3``)
+     - ``make views LEVEL=das_demod_f3``, core sized from the synthesized cells
+     - views; sign-off trial stopped in DRC, every check reached passed
+     - +0.207 (flow extraction)
+     - 0
+     - +0.052 (flow extraction)
+     - 0
+     - 0 (router)
+     - 2,419,720
+   * - f3r
+     - 5d45094 (``das_demod_f3``)
+     - fresh clone, outline fixed at 53% from ``f3a``
+     - views; sign-off failed ``clocks`` (199 ps clock pin slew) and was stopped in DRC
+     - +0.204 (flow extraction)
+     - 0
+     - +0.054 (flow extraction)
+     - 0
+     - 0 (router)
+     - 2,419,190
+   * - f3e
+     - 2f1296f (``das_demod_f3``)
+     - ``f3r`` taken on from the routed ECO with the clock pin step; sign-off at d16ce2f
+     - SIGNOFF PASS, 30 checks, lock compared; own checks and pattern checks passed
+     - +0.204 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0 counted
+     - 2,419,190
 
 Records
 -------
@@ -371,3 +411,8 @@ Records
   chains and what was not run or not checked.
 * ``atpg.rst``: the stuck-at ATPG of release 1.2's final netlist, its runs
   ``a1`` to ``a3``, the coverage and the largest undetected groups.
+* ``das_demod_f3.rst``: the three-frequency level's first pass ``f3a``, the
+  fixed outline ``f3r`` and the clock pin ECO ``f3e``.
+* ``release_1_3.rst``: release 1.3, the verdicts of both levels and what was
+  not run or not checked.
+
