@@ -77,6 +77,22 @@ patterns-check`` (the ATPG, grade and pattern simulations below)::
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS das_demod_f3: 30 passed; not applicable: frozen, levels, faults, record
 
+The release run, ``signoff run signoff/das_demod_f3.toml --release -D
+variant=base --out build/signoff/release`` on the same build at commit
+99003c2, which holds the 16 figures that ``f3e`` recorded in
+``runs/signoff.csv``, from 21:40 to 22:05::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          24 of 24 items passed, 1338 s
+   PASS  drc          3 of 3 items passed, 1489 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS das_demod_f3: 31 passed; not applicable: frozen, levels, faults
+
+Its DRC left out the kit's extra rules, as its note says; the DRC of
+``f3e``'s own sign-off carried no such note.
+
 The own checks on the same build::
 
    SCAN SHIFT PASS

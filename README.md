@@ -42,8 +42,10 @@ registers' slow clock pins that `f3r`'s first sign-off had failed at
 and d16ce2f, at which it was signed off, change no flow input before the
 ECO. Its stuck-at patterns (1,229, 97.96% test coverage) are committed as
 `atpg/das_demod_f3.patterns.gz`, graded with no expected value differing
-and simulated in parallel with no mismatch; the chain test and 16 patterns passed serially through the pads with the slow and fast SDF (26,987 cycles and 99,356 compares each, no mismatch). Its release run is
-in `runs/release_1_3.rst`.
+and simulated in parallel with no mismatch; the chain test and 16 patterns passed serially through the pads with the slow and fast SDF (26,987 cycles and 99,356 compares each, no mismatch). Its release run
+on the same build, `signoff run signoff/das_demod_f3.toml --release`, ended
+`SIGNOFF PASS das_demod_f3: 31 passed` with the record compared
+(`runs/release_1_3.rst`).
 
 `das_demod` is release 1.2's design. Its synthesized netlist at the head
 equals run `r12b`'s but for source-location attributes, and `make signoff`
