@@ -49,7 +49,7 @@ same way.
    * - R6
      - BIST started at position 100 of a 2,048-position pulse runs for 10,240 cycles. About 1,280 positions would read March patterns as history and leave unflagged. On a tester without pulse starts, a BIST start deferred to the next pulse never begins.
      - medium
-     - BIST start and the datapath restart act at once. BIST holds the datapath in restart to its end, and history restarts after it.
+     - BIST start and the datapath restart act at the edge after the write takes effect, not at the next pulse. BIST holds the datapath in restart to its end, and history restarts after it.
      - bench ``test=bist``
    * - R7
      - A flop clocked by ``spi_cs_n`` would be no SDC clock and would not shift on ``scan_clk``, leaving an unconstrained endpoint.
@@ -165,7 +165,7 @@ same way.
      - The decimator took the record as (y + 2^13) >>> 14 for every D. At D = 6 a full-scale input gives y = 1,296 x 131,052 and a record of 10,366, 0.32 of full scale: one bit of the record is unused, products and magnitudes are a quarter of what a shift of 13 gives, and a threshold set for 0.63 of full scale would flag healthy positions as faded.
      - high
      - The record shift is a parameter of the decimator derived from F (``clog2(D^4) + 2``: 14 at D = 8, 13 at D = 6), and the specification and the model's rounding follow it. At F = 4 the synthesized netlist is release 1.2's.
-     - bench run ``test=offset +case=fullscale`` at F = 3 against the model (peak record 20,731 of the bound 20,733); ``make synth-check`` (``das_demod``'s synthesized netlist, without source locations, equal to run ``r12b``'s)
+     - bench run ``test=offset +case=fullscale`` at F = 3 against the model (peak record 20,731 within the bound of 20,735); ``make synth-check`` (``das_demod``'s synthesized netlist, without source locations, equal to run ``r12b``'s)
    * - T7
      - A fault that the patterns possibly detect in the engine's own simulation and that SAT then proves untestable, or finds to need a known SRAM output, is written as AU, because the SAT step overwrites the grade's flag. On ``das_demod`` 683 such faults would read PT (PT 711, AU 9,707) instead of AU.
      - low

@@ -130,7 +130,7 @@ as soon as it falls. Its release passes through a two-flop synchronizer on
    * - ``CONTROL.restart`` written 1
      - one register write
      - the channelizer, records in flight, the framer and the history state, but no register
-     - It acts in the second ``adc_clk`` cycle after the write takes effect.
+     - It acts at the ``adc_clk`` edge after the one at which the write takes effect (interface specification, When settings take effect).
 
 After a core reset the 40 ns of ``spi_cs_n`` come from the RTL. The SPI frame
 logic stays cleared until a two-flop synchronizer on ``adc_clk`` has seen
@@ -353,7 +353,8 @@ Aligning positions
 
 Record p is the CIC output at the end of samples p*D to p*D + D - 1 after
 ``START_OFFSET``. Its response spans the 29 samples ending there and is
-centred 10.5 samples (1.3 positions) earlier. Set ``START_OFFSET`` so that
+centred 14 samples before its window's last sample, 10.5 samples (1.3
+positions) before the window's centre. Set ``START_OFFSET`` so that
 position 0 falls where the host wants it, allowing for that delay.
 
 Pulse timing

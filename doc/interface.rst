@@ -193,7 +193,7 @@ writes. Frequency registers exist for f < ``NUM_FREQ``.
      - ``RANGE``
      - RW
      - 2048
-     - [11:0] positions per pulse; a write below 16 stores 16, above 2,048 stores 2,048
+     - [11:0] positions per pulse. The clamp applies to the whole written word: a value below 16 stores 16, above 2,048 stores 2,048
    * - 0x05
      - ``START_OFFSET``
      - RW
@@ -240,11 +240,14 @@ When settings take effect
   a pulse start, or between pulses.
 * ``CONTROL.enable`` and ``CONTROL.offset_binary`` act at once. Clearing
   enable lets the current pulse finish.
-* ``CONTROL.restart`` acts in the second ``adc_clk`` cycle after the write
-  takes effect. Records in flight are dropped, the current pulse ends, and the
-  next accepted pulse has no history.
-* ``CONTROL.bist_start`` acts at once, as a restart that lasts until BIST
-  ends. Pulse starts during BIST are ignored without an overrun. The next
+* ``CONTROL.restart`` and ``CONTROL.bist_start`` act at the ``adc_clk`` edge
+  after the one at which the write takes effect. No byte is launched from
+  that edge on, and a pulse start sampled at either of the two edges is
+  ignored without an overrun. Records in flight are dropped, the current
+  pulse ends, and the next accepted pulse has no history.
+* BIST acts as a restart that lasts until it ends. ``STATUS.busy`` rises at
+  that edge, and pulse starts are accepted again from the edge after it
+  falls. Pulse starts during BIST are ignored without an overrun. The next
   accepted pulse after BIST has no history. A BIST start while BIST runs is
   ignored.
 
@@ -264,10 +267,10 @@ Where requests meet
      - The pulse ends at once; records in flight are dropped; no record is sent until BIST ends; the next accepted pulse has no history
    * - restart or BIST start while a record is on the pins
      - The record is cut short after the byte that is being sent; ``out_valid`` falls and no later byte of it follows
-   * - restart and pulse start in the same cycle
-     - The pulse start is ignored, without an overrun
+   * - restart or BIST start, and a pulse start sampled at the edge at which the write takes effect or at the next
+     - The pulse start is ignored without an overrun
    * - ``pulse_start`` during a pulse, or during its start offset
-     - Ignored; ``STATUS.overrun`` is set
+     - Ignored. An ignored pulse start sets ``STATUS.overrun`` at the second ``adc_clk`` edge after the edge that samples it
    * - ``pulse_start`` with ``CONTROL.enable`` at 0
      - Ignored without a flag, whether or not a pulse is active
    * - pulse start right after the last window sample
@@ -305,8 +308,8 @@ Resets
      - at the fall of ``spi_cs_n``
    * - ``CONTROL.restart``
      - channelizer, records in flight, framer, history state; not the registers
-     - one cycle (a write)
-     - next cycle
+     - a write
+     - a pulse start is accepted from the second edge after the write takes effect
 
 A reset of one domain alone: ``spi_cs_n`` high clears only the frame. A
 restart clears only the datapath. ``rst_n`` clears both domains. A frame in

@@ -121,10 +121,10 @@ the value for position p is
 Equivalently y[p] is the convolution of u with the coefficients of
 ``((1 - z^-D) / (1 - z^-1))^4`` (length 4(D-1)+1 = 29 for D = 8), ending at the
 window's last sample. The gain is D^4 = 4,096 and the group delay is 2(D-1) =
-14 samples, so a record's response is centred 10.5 samples before the end of
-its own window (1.3 positions). The host aligns positions with
-``START_OFFSET``. The registers are 30 bits wide and wrap; the result is
-exact because ``|y| < 2^29``.
+14 samples, so a record's response is centred 14 samples before its window's
+last sample, 10.5 samples (1.3 positions) before the window's centre. The
+host aligns positions with ``START_OFFSET``. The registers are 30 bits
+wide and wrap; the result is exact because ``|y| < 2^29``.
 
 The record value is ``r = (y + 2^13) >>> 14``, saturated to -32,768 to
 32,767. Each position gives ``I_f[p]`` and ``Q_f[p]`` for every f.
@@ -336,16 +336,17 @@ Unit interfaces
 
 All units run on the core clock ``clk`` (``adc_clk``, or ``scan_clk`` in test
 mode) and reset with ``rst_n``, asserted asynchronously and released
-synchronously. ``restart`` is a level: the unit registers it once at its
-input, and while that copy is 1 it clears its valid bits and state but keeps
-its configuration. Every unit takes it one cycle late in the same way, so a
-restart drops whole records. A record interface carries a
-one-cycle ``valid`` with its data. ``first`` marks position 0 of a pulse, and
-``hist`` is the pulse's history state. Configuration arrives on the register
-bus ``cfg_we``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]`` (one cycle per write,
-addresses of the register map). A unit keeps a pending copy of its registers
-from the bus and loads its working copy when a record with ``first`` reaches
-it.
+synchronously. ``restart`` is a level. The channelizer, the conjugate
+product, the combiner and the CORDIC register it at their inputs, and the
+unwrap and the framer act on it directly. While it is 1 a unit clears its
+valid bits and state but keeps its configuration, so records in flight are
+dropped whole and a record on the pins is cut short. A record interface
+carries a one-cycle ``valid`` with its data. ``first`` marks position 0 of a
+pulse, and ``hist`` is the pulse's history state. Configuration arrives on
+the register bus ``cfg_we``, ``cfg_addr[6:0]``, ``cfg_wdata[31:0]`` (one
+cycle per write, addresses of the register map). A unit keeps a pending copy
+of its registers from the bus and loads its working copy when a record with
+``first`` reaches it.
 
 .. list-table::
    :header-rows: 1
@@ -594,9 +595,9 @@ The CIC gain is D^4, 1,296 at D = 6. The record shift S is derived from D
 as ``S = clog2(D^4) + 2``, 14 at D = 8 and 13 at D = 6, and the record is
 ``r = (y + 2^(S-1)) >>> S``, saturated to 16 bits. A fixed shift of 14 would
 leave a full-scale input at 0.32 of the record and one bit unused. With
-S = 13 the largest mixer output (131,052) gives ``|y| <= 1,296 x 131,052``
-and a record of at most 20,733, 0.63 of full scale, so the record never
-saturates at D = 6.
+S = 13 the largest mixer output (131,068, at s = -8,192) gives
+``|y| <= 1,296 x 131,068`` and a record of at most 20,735 in magnitude, 0.63
+of full scale, so the record never saturates at D = 6.
 
 The magnitudes that follow, for a full-scale input on every frequency, with
 the same input on the previous pulse and unity gains:

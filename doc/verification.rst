@@ -93,7 +93,7 @@ above, with these differences:
   6, latency 41 and spread 0.
 * ``test=offset +case=fullscale`` runs the ``fullscale`` case after the
   offset test: a full-scale input on every frequency, whose peak record
-  (20,731, against the bound 20,733 that the generator checks) is compared
+  (20,731, within the bound of 20,735 that the generator checks) is compared
   through every output byte with the model (review row D2). A record shift
   of 14 in the model made the bench fail on quality bytes.
 * The ``fade`` run's pulses span 22 positions instead of 16, so that a
